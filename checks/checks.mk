@@ -17,7 +17,7 @@ CHECKS_IVERILOG ?= iverilog -g2012 -DFUNCTIONAL
 CHECKS_VVP ?= vvp -n
 
 # layout: sign-off's copy, else the flow's final database, else its latest stage
-checks_latest = $(lastword $(sort $(wildcard $(1)/[1-6]_*.odb)))
+checks_latest = $(lastword $(filter-out %-failed.odb,$(sort $(wildcard $(1)/[1-6]_*.odb))))
 CHECKS_PART_ODB ?= $(firstword $(wildcard $(CHECKS_PART_SIGNOFF)/layout/final.odb $(CHECKS_PART_RESULTS)/6_final.odb) \
   $(call checks_latest,$(CHECKS_PART_RESULTS)))
 CHECKS_TOP_ODB ?= $(firstword $(wildcard $(CHECKS_TOP_SIGNOFF)/layout/final.odb $(CHECKS_TOP_RESULTS)/6_final.odb) \
@@ -195,6 +195,8 @@ sim-mbist-netlist: $(addprefix $(CHECKS_BUILD)/mbist/run_,$(addsuffix .log,$(CHE
 
 $(CHECKS_BUILD)/mbist/run_%.log: $(CHECKS_BUILD)/mbist/netlist.vvp
 	@$(call checks_run,$(CHECKS_VVP) $< $(CHECKS_MBIST_$*),$@.tmp,sim-mbist-netlist) && mv $@.tmp $@
+
+include checks/tm2.mk
 
 # the including makefile keeps its own default goal
 .DEFAULT_GOAL := $(checks_default_goal)

@@ -75,6 +75,15 @@ set count [expr {int(($last - $first - $strap_pair) / $strap_pitch) + 1}]
 add_pdn_stripe -grid top -layer TopMetal2 -width $strap_width -spacing $strap_spacing \
   -pitch $strap_pitch -offset [expr {$first - $core_y}] -number_of_straps $count -extend_to_boundary
 
+# One pair along the channel between the partition rows. Without it pdngen's
+# channel repair puts its own pair there at the tech LEF's 2 um spacing, which
+# breaks TM2.bR (5 um beside lines wider than 5 um).
+set channel_south [expr {[[[$block findInst u_part0] getBBox] yMax] / double($dbu)}]
+set channel_north [expr {[[[$block findInst u_part2] getBBox] yMin] / double($dbu)}]
+add_pdn_stripe -grid top -layer TopMetal2 -width $strap_width -spacing $strap_spacing \
+  -offset [expr {($channel_south + $channel_north - $strap_pair + $strap_width) / 2 - $core_y}] \
+  -pitch [expr {2 * $strap_pair}] -number_of_straps 1 -extend_to_boundary
+
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
