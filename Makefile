@@ -160,10 +160,11 @@ $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb flow/common/scan
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
 	$(TOP_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/common/post_cts.tcl
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/common/post_cts.tcl flow/lmap_top/pre_cts.tcl \
+  flow/lmap_top/post_cts.tcl flow/lmap_top/balance_leaves.tcl
 	$(TOP_FLOW) do-cts
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb flow/common/route_layers.tcl
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb flow/lmap_top/route_layers.tcl
 	$(TOP_FLOW) do-route
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
@@ -211,7 +212,7 @@ ci:
 
 # every level to GDS, then signoff (the partition first, since the top's levels check
 # reads its run) and the project's own checks; each step runs even if one before failed
-OWN_CHECKS = check-channels check-clock check-flat-timing check-current-density \
+OWN_CHECKS = check-channels check-clock check-flat-timing check-current-density check-tm2-spacing \
   sim-four-state sim-four-state-netlist sim-scan-shift sim-mbist-netlist
 SIGNOFF_JOBS ?= 8
 .PHONY: signoff

@@ -74,9 +74,11 @@ export LMAP_SCAN_NOT_LAST = *meta*
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(LMAP_FLOW)/common/post_cts.tcl
+export PRE_CTS_TCL = $(LMAP_FLOW)/lmap_top/pre_cts.tcl
+export POST_CTS_TCL = $(LMAP_FLOW)/lmap_top/post_cts.tcl
+export LMAP_CLOCK_BUFFER = sg13g2_buf_16
 export HOLD_SLACK_MARGIN = 0.05
 
 # routing
-export PRE_GLOBAL_ROUTE_TCL = $(LMAP_FLOW)/common/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(LMAP_FLOW)/lmap_top/route_layers.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,15 @@
+# Every wire between the strip and the northern partitions crosses a channel or
+# a margin, and the cut at each mouth of the horizontal channel needs over 100
+# of its 126 horizontal tracks. The channels hold only port registers and
+# repeaters, so the layers are derated lightly everywhere. With Metal2 at 0.3
+# and Metal3 at 0.3 the route ended with 864 overflows at the mouths and the
+# channel junction, and with 0.05 it had none. At 0.1, with the northern port
+# registers on a tree of their own, two remained at the junction and the router
+# asked for 0.07. A region adjustment over the
+# strip cannot keep the partition's heavier derating there, because it counts
+# from the full capacity and wraps where a tile is already blocked.
+set_global_routing_layer_adjustment Metal2 0.07
+set_global_routing_layer_adjustment Metal3 0.07
+set_global_routing_layer_adjustment Metal4 0.07
+set_global_routing_layer_adjustment Metal5 0.07
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
