@@ -27,8 +27,11 @@ TOP_CONFIG = $(ROOT)/flow/lmap_top/config.mk
 TOP_WORK ?= $(BUILD)/lmap_top
 TOP_RESULTS = $(TOP_WORK)/results/$(PLATFORM)/lmap_top/base
 TOP_REPORTS = $(TOP_WORK)/reports/$(PLATFORM)/lmap_top/base
+# the top's detailed route is most of its run, so it gets more threads; the
+# count is fixed, since results repeat only at the same count
+TOP_CORES ?= 8
 TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
-  WORK_HOME=$(TOP_WORK) LMAP_BUILD=$(TOP_WORK) LMAP_PART_WORK=$(PART_WORK) NUM_CORES=$(NUM_CORES) \
+  WORK_HOME=$(TOP_WORK) LMAP_BUILD=$(TOP_WORK) LMAP_PART_WORK=$(PART_WORK) NUM_CORES=$(TOP_CORES) \
   VERILOG_FILES="$(abspath $(TOP_SOURCES))" $(TOP_OVERRIDES)
 
 COMMON_HOOKS = flow/common/tracks.tcl flow/common/fastroute.tcl flow/common/scan_replace.tcl \

@@ -18,7 +18,7 @@
       "test=e3": "+test=e3 +verilator+error+limit+1000",
       "test=e4": "+test=e4 +verilator+error+limit+1000",
       "test=mixed": "+test=mixed +verilator+error+limit+1000",
-      "test=ramp": "+test=ramp +verilator+error+limit+1000",
+      "test=ramp": "+test=ramp +filter_engines=1 +verilator+error+limit+1000",
       "test=drift": "+test=drift +verilator+error+limit+1000",
       "test=reset_core": "+test=reset_core +verilator+error+limit+1000",
       "test=reset_axi": "+test=reset_axi +verilator+error+limit+1000",

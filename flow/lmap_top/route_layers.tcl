@@ -8,8 +8,8 @@
 # asked for 0.07. A region adjustment over the
 # strip cannot keep the partition's heavier derating there, because it counts
 # from the full capacity and wraps where a tile is already blocked.
-set_global_routing_layer_adjustment Metal2 0.07
-set_global_routing_layer_adjustment Metal3 0.07
-set_global_routing_layer_adjustment Metal4 0.07
-set_global_routing_layer_adjustment Metal5 0.07
+set_global_routing_layer_adjustment Metal2 0.05
+set_global_routing_layer_adjustment Metal3 0.05
+set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal5 0.05
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
