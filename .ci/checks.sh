@@ -31,8 +31,8 @@ mkdir -p build/ci
 
 step lock signoff lock
 step model python3 -m pytest -q -p no:cacheprovider model
-step part-function signoff run signoff/lmap_part.toml --only lock,design,bench,mutants -j "$jobs" --out build/ci/signoff_part_function
-step top-function signoff run signoff/lmap_top.toml --only lock,design,bench,mutants -j "$jobs" --out build/ci/signoff_top_function
+step part-function signoff run signoff/lmap_part.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/ci/signoff_part_function
+step top-function signoff run signoff/lmap_top.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/ci/signoff_top_function
 step part-flow make ci-flow
 step part-early signoff run signoff/lmap_part.toml --early build/lmap_part/results/ihp-sg13g2/lmap_part/base/3_3_place_gp.odb -j "$jobs" --out build/ci/signoff_part_early
 step top-netlist make top-early-netlist

@@ -467,6 +467,13 @@ column of scan flops (sg13g2_sdfrbpq_1, 16.8 um wide) beside 14 um of routing
 for the control bundle sets the west margin at 30 um. The north margin holds
 only the ring and the north taps.
 
+The horizontal channel was cut to seven rows (26.46 um), which leaves 126
+horizontal tracks on Metal3 and Metal5 against the 104 wires at its west end,
+so the top's global route derates every routing layer by only 5%. Heavier
+derating, which the partition uses to keep Metal2 free for pin access, left
+overflows at both mouths of the horizontal channel and at the junction of the
+channels (runs/top_route.rst).
+
 Pin sides
 ~~~~~~~~~
 
@@ -556,6 +563,32 @@ latency. The 0.8 ns skew is divided as follows.
      - 0.2 ns
    * - SRAM clock pins ahead of their launching flops (hold plan)
      - 0.3 ns
+
+Clock tree as built
+~~~~~~~~~~~~~~~~~~~
+
+The flow's tree builder makes the trunk. It drives the four partition
+``clk`` pins on a tree of their own and balances the top's registers to the
+partitions' insertion delay, which their timing views carry as a clock tree
+path (1.47 to 1.66 ns at the slow corner). Three steps of the top's flow
+change what it builds.
+
+- The 111 port registers at the mouths of the horizontal channel are moved to
+  a clock net of their own before the tree is built, with its root in the
+  strip at the foot of the vertical channel. Left on the register tree they
+  stretch its box over the partitions, its inner buffers are then legalized
+  into the channel, and its wires cross the channels twice.
+- ``aclk`` serves only the strip, so its tree is about 2.7 ns shorter than
+  the ``clk`` tree. The pair is synchronous, so ``aclk`` is delayed at its
+  root by a chain of the tree's own buffer (sg13g2_buf_16) until its mean
+  latency at the registers equals that of ``clk``.
+- A leaf cluster whose mean latency is more than 0.25 ns below the median is
+  delayed by buffers in front of its leaf driver.
+
+Measured after the tree (slow corner, placement parasitics), the partition
+pins see 2.46 ns, the top's registers 4.0 to 4.6 ns, and ``aclk`` averages
+4.302 ns against 4.300 ns for ``clk``. The figures across both levels are
+measured on the final layout by ``make check-clock``.
 
 Timing budgets
 --------------

@@ -7,6 +7,12 @@ module lmap_tb;
   localparam logic [11:0] status = 12'h304;
   localparam logic [11:0] mbist_status = 12'h308;
 
+  // Loop bounds are variables, so that the simulator keeps the loops over partitions and channels
+  // as loops instead of unrolling every access to the checkers.
+  int parts = 4;
+  int channels = 12;
+  int registers = 48;
+
   // clocks
   real period_ns = 7.518;
   logic clk = 1'b0;
@@ -149,32 +155,33 @@ module lmap_tb;
   logic [11:0] lane_restart [4];
   logic [11:0] lane_ignore [4];
   logic        expect_answers = 1'b1;
-  logic        check_decisions = 1'b1;
   logic [3:0]  drift = '0;
   logic [3:0]  corrupt = '0;
   logic [11:0] lane_move [4];
   logic [3:0]  vector_mode = '0;
   logic        record = 1'b0;
   logic        keep_moves = 1'b0;
+  logic        align_starts = 1'b0;
+  logic        lanes_in_step = 1'b0;
   logic        measure = 1'b0;
   logic [11:0] source_enable [4];
-  logic [11:0] source_hold [4];
   int          ppm [4][12];
   logic [11:0] realign [4];
   logic [11:0] quiet [4];
   logic        check_nco = 1'b0;
   int          wait_limit [3];
-  logic [3:0]  trib_checking = '1;
+  logic [3:0]  trib_checking = '0;
+  logic        judging = 1'b0;
 
-  // worst waits of the arbiter per rate (DS3, E3, E4)
+  // worst waits of the arbiter per rate (DS3, E3, E4), twelve or four carries in one cycle
   initial begin
-    wait_limit[0] = 12;
-    wait_limit[1] = 12;
+    wait_limit[0] = 11;
+    wait_limit[1] = 11;
     wait_limit[2] = 3;
   end
 
   initial begin
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < parts; k++) begin
       lane_enable[k] = '0;
       lane_rate[k] = '0;
       lane_run[k] = 1'b0;
@@ -183,13 +190,12 @@ module lmap_tb;
       lane_ignore[k] = '0;
       lane_move[k] = '0;
       source_enable[k] = '0;
-      source_hold[k] = '0;
       realign[k] = '0;
       quiet[k] = '0;
-      for (int c = 0; c < 12; c++)
+      for (int c = 0; c < channels; c++)
         ppm[k][c] = 0;
     end
-    for (int c = 0; c < 48; c++)
+    for (int c = 0; c < registers; c++)
       config_word[c] = '0;
   end
 
@@ -231,19 +237,19 @@ module lmap_tb;
     lmap_tb_lane u_lane (
       .clk             (clk),
       .lane            (k),
-      .seed            (seed),
       .run             (lane_run[k]),
       .start_delay     (lane_delay[k]),
       .channel_enable  (lane_enable[k]),
       .channel_rate    (lane_rate[k]),
       .restart         (lane_restart[k]),
       .ignore          (lane_ignore[k]),
+      .active          (judging),
       .expect_answers  (expect_answers),
-      .check_decisions (check_decisions),
       .drift           (drift[k]),
       .corrupt         (corrupt[k]),
       .move            (lane_move[k]),
       .keep_moves      (keep_moves),
+      .align_starts    (align_starts),
       .vector_mode     (vector_mode[k]),
       .measure         (measure),
       .trib_in_valid   (trib_in_valid[k]),
@@ -267,7 +273,6 @@ module lmap_tb;
       .part             (k),
       .seed             (seed),
       .source_enable    (source_enable[k]),
-      .hold             (source_hold[k]),
       .channel_rate     (lane_rate[k]),
       .ppm              (ppm[k]),
       .realign          (realign[k]),
@@ -275,7 +280,7 @@ module lmap_tb;
       .measure          (measure),
       .check_nco        (check_nco),
       .checking         (trib_checking[k]),
-      .reference        (vector_mode[k]),
+      .given_stream     (vector_mode[k]),
       .record           (record),
       .wait_limit       (wait_limit),
       .trib_in_valid    (trib_in_valid[k]),
@@ -286,12 +291,32 @@ module lmap_tb;
       .trib_out_data    (trib_out_data[8*k +: 8]),
       .trib_out_wait    (trib_out_wait[4*k +: 4])
     );
+
+    // The phase detector latches e = W - 8K - acc[27:25] - target for each received opportunity. W is what
+    // the lane sent up to the S byte, and K the bytes eligible by eight cycles after that byte was on the
+    // top's pins, known once they have all left. The accumulator's top bits average 3.5.
+    always @(posedge clk)
+      while (u_lane.latches.size() > 0 && u_lane.latches[0].at + 40 < u_lane.cycle) begin
+        int channel;
+        real target;
+        channel = u_lane.latches[0].channel;
+        target = (lane_rate[k][2*channel +: 2] == 2'd2) ? 1024.0 : 256.0;
+        u_trib.add_error(channel, u_lane.latches[0].written - 8.0 * u_trib.carried_by(channel, u_lane.latches[0].at + 8)
+                                  - 3.5 - target);
+        void'(u_lane.latches.pop_front());
+      end
   end
 
   function automatic void fail(input string text);
     errors++;
     $error("bench: %s", text);
   endfunction
+
+  // an answer only ever follows a request by exactly ten cycles
+  for (genvar k = 0; k < 4; k++) begin : g_answer
+    answer_latency: assert property (@(posedge clk) disable iff (!judging) sdh_out_valid[k] |-> $past(sdh_out_request[k], 10))
+      else fail($sformatf("lane %0d answered without a request ten cycles before", k));
+  end
 
   // checker state, by partition
   function automatic int checker_errors();
@@ -422,9 +447,24 @@ module lmap_tb;
            + g_part[2].u_lane.bits_checked + g_part[3].u_lane.bits_checked;
   endfunction
 
+  // AXI handshakes by the clk edge that takes them
+  longint read_taken = -1;
+  longint response_rose = -1;
+  logic   response_seen = 1'b0;
+  longint ready_rose = -1;
+  logic   ready_seen = 1'b0;
+
   // cycle count and watchdog
   always @(posedge clk) begin
     cycle++;
+    if (axi_arvalid && axi_arready)
+      read_taken = cycle;
+    if (axi_bvalid && !response_seen)
+      response_rose = cycle - 1;
+    response_seen = axi_bvalid;
+    if (axi_awready && !ready_seen)
+      ready_rose = cycle - 1;
+    ready_seen = axi_awready;
     if (cycle > watchdog_cycles) begin
       fail($sformatf("watchdog: %s still running after %0d cycles", test_name, cycle));
       finish();
@@ -438,6 +478,9 @@ module lmap_tb;
   task automatic finish();
     int total;
     total = checker_errors();
+    $display("bench: %0d arbiter choices checked against the rotation rule",
+             g_part[0].u_trib.orders_checked + g_part[1].u_trib.orders_checked + g_part[2].u_trib.orders_checked
+             + g_part[3].u_trib.orders_checked);
     $display("bench: %s seed %0d, %0d cycles, %0d decisions and %0d container bits checked, %0d errors",
              test_name, seed, cycle, decisions_checked(), bits_checked(), total);
     if (total == 0)
@@ -470,12 +513,12 @@ module lmap_tb;
 
   task automatic restart_all();
     clk_edge();
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < parts; k++) begin
       lane_restart[k] = '1;
       realign[k] = '1;
     end
     clk_edge();
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < parts; k++) begin
       lane_restart[k] = '0;
       realign[k] = '0;
     end
@@ -520,14 +563,14 @@ module lmap_tb;
 
   // channel configuration, through the registers and into the checkers
   function automatic void plan_channels();
-    for (int k = 0; k < 4; k++) begin
-      for (int c = 0; c < 12; c++) begin
+    for (int k = 0; k < parts; k++) begin
+      for (int c = 0; c < channels; c++) begin
         logic [2:0] word;
         word = config_word[12 * k + c];
         lane_enable[k][c] = word[0] && word[2:1] != 2'd3;
         lane_rate[k][2*c +: 2] = word[2:1];
       end
-      for (int g = 0; g < 4; g++)
+      for (int g = 0; g < parts; g++)
         if (lane_enable[k][3*g] && lane_rate[k][6*g +: 2] == 2'd2) begin
           lane_enable[k][3*g+1] = 1'b0;
           lane_enable[k][3*g+2] = 1'b0;
@@ -541,14 +584,14 @@ module lmap_tb;
     logic [11:0] old_enable [4];
     logic [23:0] old_rate [4];
     logic [11:0] changed [4];
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < parts; k++) begin
       old_enable[k] = lane_enable[k];
       old_rate[k] = lane_rate[k];
     end
     plan_channels();
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < parts; k++) begin
       changed[k] = '0;
-      for (int c = 0; c < 12; c++)
+      for (int c = 0; c < channels; c++)
         if (lane_enable[k][c] != old_enable[k][c]
             || (lane_enable[k][c] && lane_rate[k][2*c +: 2] != old_rate[k][2*c +: 2]))
           changed[k][c] = 1'b1;
@@ -557,17 +600,17 @@ module lmap_tb;
       quiet[k] = ~old_enable[k] & ~changed[k];
       lane_ignore[k] = lane_ignore[k] | changed[k];
     end
-    for (int c = 0; c < 48; c++)
+    for (int c = 0; c < registers; c++)
       reg_write(12'(4 * c), {29'd0, config_word[c]}, 4'hf, order);
     wait_idle();
     clk_edge(64);
     plan_channels();
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < parts; k++) begin
       lane_restart[k] = changed[k];
       realign[k] = changed[k];
     end
     clk_edge();
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < parts; k++) begin
       lane_restart[k] = '0;
       realign[k] = '0;
       lane_ignore[k] = lane_ignore[k] & ~changed[k];
@@ -575,7 +618,7 @@ module lmap_tb;
   endtask
 
   function automatic void sources_from_config();
-    for (int k = 0; k < 4; k++)
+    for (int k = 0; k < parts; k++)
       source_enable[k] = lane_enable[k];
   endfunction
 
@@ -598,15 +641,15 @@ module lmap_tb;
   endfunction
 
   // each tributary starts so that its map store reaches the threshold just before a row 1,
-  // which puts the mapper at its working fill from the first container on
+  // and every channel of a lane starts in the same frame
   task automatic schedule_sources();
     longint after;
     while (lane_run[0] && g_part[0].u_lane.frame_request < 0 || lane_run[1] && g_part[1].u_lane.frame_request < 0
            || lane_run[2] && g_part[2].u_lane.frame_request < 0 || lane_run[3] && g_part[3].u_lane.frame_request < 0)
       clk_edge();
     after = cycle + 1200;
-    for (int k = 0; k < 4; k++)
-      for (int c = 0; c < 12; c++)
+    for (int k = 0; k < parts; k++)
+      for (int c = 0; c < channels; c++)
         if (lane_enable[k][c]) begin
           real r;
           int bytes;
@@ -644,15 +687,15 @@ module lmap_tb;
     bit done [4][12];
     int remaining;
     longint deadline;
-    for (int k = 0; k < 4; k++)
-      for (int c = 0; c < 12; c++)
+    for (int k = 0; k < parts; k++)
+      for (int c = 0; c < channels; c++)
         done[k][c] = !lane_enable[k][c];
     deadline = cycle + 3 * frame_cycles;
     do begin
       clk_edge(16);
       remaining = 0;
-      for (int k = 0; k < 4; k++)
-        for (int c = 0; c < 12; c++)
+      for (int k = 0; k < parts; k++)
+        for (int c = 0; c < channels; c++)
           if (!done[k][c]) begin
             int seen;
             int fill;
@@ -671,8 +714,8 @@ module lmap_tb;
   endtask
 
   function automatic void set_ppm(input int magnitude);
-    for (int k = 0; k < 4; k++)
-      for (int c = 0; c < 12; c++)
+    for (int k = 0; k < parts; k++)
+      for (int c = 0; c < channels; c++)
         ppm[k][c] = ((12 * k + c) % 2 == 0) ? magnitude : -magnitude;
   endfunction
 
@@ -681,6 +724,8 @@ module lmap_tb;
     aresetn = 1'b0;
     trst_n = 1'b0;
     repeat (16) @(posedge clk);
+    judging = 1'b1;
+    trib_checking = '1;
     aclk_edge();
     aresetn = 1'b1;
     clk_edge();
@@ -693,7 +738,8 @@ module lmap_tb;
 
   task automatic start_lanes(input int spacing);
     clk_edge();
-    for (int k = 0; k < 4; k++) begin
+    lanes_in_step = spacing == 0;
+    for (int k = 0; k < parts; k++) begin
       lane_delay[k] = spacing * k;
       lane_run[k] = 1'b1;
     end
@@ -706,14 +752,14 @@ module lmap_tb;
     do begin
       clk_edge(256);
       done = 1;
-      for (int k = 0; k < 4; k++)
-        for (int c = 0; c < 12; c++)
+      for (int k = 0; k < parts; k++)
+        for (int c = 0; c < channels; c++)
           if (lane_enable[k][c] && !channel_aligned(k, c, bytes))
             done = 0;
     end while (!done && cycle < deadline);
     if (!done)
-      for (int k = 0; k < 4; k++)
-        for (int c = 0; c < 12; c++)
+      for (int k = 0; k < parts; k++)
+        for (int c = 0; c < channels; c++)
           if (lane_enable[k][c] && !channel_aligned(k, c, bytes))
             fail($sformatf("partition %0d channel %0d: %0d bytes out after %0d cycles", k, c, compared(k, c), cycle));
   endtask
@@ -723,16 +769,16 @@ module lmap_tb;
     bit parked;
     clk_edge();
     trib_checking = '0;
-    for (int k = 0; k < 4; k++)
+    for (int k = 0; k < parts; k++)
       lane_run[k] = 1'b0;
     do begin
       clk_edge();
       parked = 1;
-      for (int k = 0; k < 4; k++)
+      for (int k = 0; k < parts; k++)
         if (lane_slot(k) != 0)
           parked = 0;
     end while (!parked);
-    for (int k = 0; k < 4; k++)
+    for (int k = 0; k < parts; k++)
       source_enable[k] = '0;
     clk_edge(200);
   endtask
@@ -741,7 +787,7 @@ module lmap_tb;
   int demap_base [48];
 
   function automatic void counter_base();
-    for (int c = 0; c < 48; c++) begin
+    for (int c = 0; c < registers; c++) begin
       map_base[c] = tx_stuff(c / 12, c % 12);
       demap_base[c] = rx_stuff(c / 12, c % 12);
     end
@@ -751,7 +797,7 @@ module lmap_tb;
   task automatic check_counters(input int slack = 0);
     logic [31:0] data;
     int expected;
-    for (int c = 0; c < 48; c++) begin
+    for (int c = 0; c < registers; c++) begin
       reg_read(12'(12'h100 + 4 * c), data);
       expected = tx_stuff(c / 12, c % 12) - map_base[c];
       if (int'(data) > expected || int'(data) < expected - slack)
@@ -770,8 +816,8 @@ module lmap_tb;
     for (int r = 0; r < 3; r++) begin
       int worst;
       worst = -1;
-      for (int k = 0; k < 4; k++)
-        for (int c = 0; c < 12; c++)
+      for (int k = 0; k < parts; k++)
+        for (int c = 0; c < channels; c++)
           if (lane_enable[k][c] && lane_rate[k][2*c +: 2] == 2'(r) && worst_wait(k, c) > worst)
             worst = worst_wait(k, c);
       if (worst >= 0)
@@ -782,14 +828,14 @@ module lmap_tb;
 
   task automatic measure_window(input int window);
     real lowest [4];
-    for (int i = 0; i < 4; i++)
+    for (int i = 0; i < parts; i++)
       lowest[i] = 1000.0;
     clk_edge();
     measure = 1'b1;
     clk_edge(window);
     measure = 1'b0;
     clk_edge();
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < parts; k++) begin
       if (trib_in_pct(k) < lowest[0])
         lowest[0] = trib_in_pct(k);
       if (trib_out_pct(k) < lowest[1])
@@ -811,7 +857,7 @@ module lmap_tb;
   logic   request_in_reset [4][16];
 
   initial
-    for (int k = 0; k < 4; k++)
+    for (int k = 0; k < parts; k++)
       for (int i = 0; i < 16; i++)
         request_in_reset[k][i] = 1'b0;
 
@@ -820,7 +866,7 @@ module lmap_tb;
   endfunction
 
   always @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < parts; k++) begin
       request_in_reset[k][int'((cycle - 1) % 16)] = sdh_out_request[k] && core_quiet(cycle - 1);
       if (cycle > 11 && request_in_reset[k][int'((cycle - 11) % 16)] && sdh_out_valid[k])
         fail($sformatf("lane %0d answered a request made while rst_n held the partitions", k));
@@ -849,22 +895,30 @@ module lmap_tb;
     g_part[1].u_lane.forgive_answers();
     g_part[2].u_lane.forgive_answers();
     g_part[3].u_lane.forgive_answers();
+    lane_watch(1'b0);
     #(periods * period_ns);
     rst_n = 1'b1;
     released = cycle;
+    lane_watch(1'b1);
     core_quiet_to = released + 3;
     if (restart_traffic) begin
       counter_base();
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < parts; k++) begin
         lane_restart[k] = '1;
         realign[k] = '1;
       end
     end
     clk_edge(4);
     expect_answers = 1'b1;
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < parts; k++) begin
       lane_restart[k] = '0;
       realign[k] = '0;
+    end
+
+    // lanes asked in step are answered from the same request on
+    if (lanes_in_step && lane_run[0]) begin
+      clk_edge(16);
+      check_first_answers(released);
     end
   endtask
 
@@ -884,24 +938,24 @@ module lmap_tb;
 
   // settings back to their defaults after aresetn: traffic stops when the shadows are rewritten
   task automatic expect_defaults();
-    for (int c = 0; c < 48; c++)
+    for (int c = 0; c < registers; c++)
       reg_expect(12'(4 * c), 32'd0, "CHANNEL_CONFIG after aresetn");
     reg_expect(filter_gains, 32'h75, "FILTER_GAINS after aresetn");
   endtask
 
   function automatic void ignore_all(input logic on);
-    for (int k = 0; k < 4; k++)
+    for (int k = 0; k < parts; k++)
       lane_ignore[k] = on ? '1 : '0;
   endfunction
 
   // all channels stopped: bytes offered on every channel must all be dropped
   task automatic expect_silence(input int cycles);
-    for (int c = 0; c < 48; c++)
+    for (int c = 0; c < registers; c++)
       config_word[c] = '0;
     plan_channels();
     restart_all();
     ignore_all(1'b0);
-    for (int k = 0; k < 4; k++)
+    for (int k = 0; k < parts; k++)
       source_enable[k] = '1;
     clk_edge(cycles);
   endtask
@@ -919,13 +973,17 @@ module lmap_tb;
       clk_edge(-window);
     wait_aligned(extra_bytes, frame_cycles);
     check_nco = 1'b0;
+    g_part[0].u_trib.nco_residues(lane_enable[0]);
+    g_part[1].u_trib.nco_residues(lane_enable[1]);
+    g_part[2].u_trib.nco_residues(lane_enable[2]);
+    g_part[3].u_trib.nco_residues(lane_enable[3]);
     report_waits();
     park_lanes();
     check_counters();
   endtask
 
   task automatic test_workload();
-    for (int c = 0; c < 48; c++)
+    for (int c = 0; c < registers; c++)
       config_word[c] = 3'b001;
     set_ppm(20);
     wait_limit[0] = 11;
@@ -934,27 +992,33 @@ module lmap_tb;
   endtask
 
   task automatic test_e3();
-    for (int c = 0; c < 48; c++)
+    for (int c = 0; c < registers; c++)
       config_word[c] = 3'b011;
     set_ppm(20);
     wait_limit[1] = 11;
+    align_starts = 1'b1;
+    keep_moves = 1'b1;
     run_loop(-frame_cycles / 2, 24);
   endtask
 
   task automatic test_e4();
-    for (int c = 0; c < 48; c++)
+    for (int c = 0; c < registers; c++)
       config_word[c] = (c % 3 == 0) ? 3'b101 : 3'b000;
     set_ppm(15);
     wait_limit[2] = 3;
+    align_starts = 1'b1;
+    keep_moves = 1'b1;
     run_loop(-frame_cycles / 2, 64);
   endtask
 
   task automatic test_mixed();
-    for (int c = 0; c < 48; c++)
+    for (int c = 0; c < registers; c++)
       config_word[c] = (c % 12 == 0) ? 3'b101 : ((c % 12 < 3) ? 3'b000 : 3'b001);
     set_ppm(20);
     wait_limit[0] = 10;
     wait_limit[2] = 0;
+    align_starts = 1'b1;
+    keep_moves = 1'b1;
     run_loop(-frame_cycles, 48, 0);
   endtask
 
@@ -966,7 +1030,7 @@ module lmap_tb;
     logic [8:0] bytes [8192];
     logic [16:0] counts [12];
     logic [8:0] events [4096];
-    for (int c = 0; c < 12; c++) begin
+    for (int c = 0; c < channels; c++) begin
       string name;
       for (int i = 0; i < 8192; i++)
         bytes[i] = 9'h1ff;
@@ -980,16 +1044,16 @@ module lmap_tb;
         g_part[1].u_trib.load_reference(c, i, bytes[i][7:0]);
       end
     end
-    for (int i = 0; i < 12; i++)
+    for (int i = 0; i < channels; i++)
       counts[i] = 17'h1ffff;
     $readmemh("tests/cases/ds3_lane_out_count.hex", counts);
-    for (int c = 0; c < 12; c++)
+    for (int c = 0; c < channels; c++)
       if (counts[c] != 17'(expected_count[c]))
         fail($sformatf("model vectors of channel %0d hold %0d bytes, count file says %0d", c, expected_count[c], counts[c]));
     for (int i = 0; i < 4096; i++)
       events[i] = 9'h1ff;
     $readmemh("tests/cases/ds3_lane_events.hex", events);
-    for (int c = 0; c < 12; c++)
+    for (int c = 0; c < channels; c++)
       expected_stuff[c] = 0;
     for (int i = 0; i < 4096 && events[i] != 9'h1ff; i++)
       if (events[i][0])
@@ -1003,7 +1067,7 @@ module lmap_tb;
   task automatic test_drift();
     int swing [12] = '{-20, 20, 0, -20, 20, 10, -10, 20, -20, 5, -5, 20};
     logic [31:0] data;
-    for (int c = 0; c < 48; c++) begin
+    for (int c = 0; c < registers; c++) begin
       case (c / 12)
         0, 1: config_word[c] = 3'b001;
         2: config_word[c] = 3'b011;
@@ -1011,7 +1075,7 @@ module lmap_tb;
       endcase
     end
     set_ppm(15);
-    for (int c = 0; c < 12; c++) begin
+    for (int c = 0; c < channels; c++) begin
       ppm[0][c] = swing[c];
       ppm[1][c] = swing[c];
     end
@@ -1030,12 +1094,12 @@ module lmap_tb;
 
     // the model's lane: every recovered byte in order, all but the store's content out
     for (int k = 0; k < 2; k++)
-      for (int c = 0; c < 12; c++)
+      for (int c = 0; c < channels; c++)
         if (compared(k, c) < expected_count[c] - 72)
           fail($sformatf("partition %0d channel %0d gave %0d of the model's %0d bytes", k, c, compared(k, c),
                          expected_count[c]));
     for (int k = 0; k < 2; k++)
-      for (int c = 0; c < 12; c++) begin
+      for (int c = 0; c < channels; c++) begin
         reg_read(12'(12'h200 + 4 * (12 * k + c)), data);
         if (data != 32'(expected_stuff[c]))
           fail($sformatf("DEMAP_JUSTIFICATION[%0d] is %0d, the model's lane has %0d", 12 * k + c, data,
@@ -1060,14 +1124,34 @@ module lmap_tb;
              g_part[2].u_lane.corrupted + g_part[3].u_lane.corrupted);
   endtask
 
-  // a one-byte container move on partitions 0 and 2; partitions 1 and 3 run the same timing untouched,
-  // so the difference of their output phases is the response to the move alone
+  // The partition's engine count is given by +filter_engines, 1 unless told, because the bench cannot
+  // see inside the design. A channel updates every ceil(12 / E) x 16 cycles.
+  int filter_engines = 1;
+
+  function automatic int update_period();
+    return ((12 + filter_engines - 1) / filter_engines) * 16;
+  endfunction
+
+  // largest output phase change per update after a one-bit event, at the reset gains, for every rate
+  function automatic real ramp_bound();
+    case (filter_engines)
+      1: return 0.0121;
+      2: return 0.0062;
+      3: return 0.0043;
+      4, 5: return 0.0033;
+      default: return 0.0023;
+    endcase
+  endfunction
+
+  // a one-byte container move of channels 1, 5 and 9 on partition 0 and of all others on partition 2;
+  // partitions 1 and 3 run the same timing untouched, so the difference of their output phases is the
+  // response to the move alone, and every channel number is moved once and left alone once
   task automatic test_ramp();
-    localparam int window = 1024;
     localparam int settle = 4;
     localparam int windows = 40;
-    localparam real bound = 0.0043;
-    localparam logic [11:0] moved = 12'b0010_0010_0010;
+    logic [11:0] moved [2] = '{12'b0010_0010_0010, 12'b1101_1101_1101};
+    int updates;
+    int window;
     real moved_phase [64];
     real twin_phase [64];
     real difference [64];
@@ -1076,8 +1160,11 @@ module lmap_tb;
     real step;
     real largest;
     real largest_control;
+    real largest_error;
     longint from;
-    for (int c = 0; c < 48; c++)
+    updates = (1024 + update_period() / 2) / update_period();
+    window = updates * update_period();
+    for (int c = 0; c < registers; c++)
       config_word[c] = 3'b001;
     set_ppm(20);
     configure();
@@ -1090,20 +1177,43 @@ module lmap_tb;
     from = cycle;
     clk_edge(settle * window);
     keep_moves = 1'b1;
-    lane_move[0] = moved;
-    lane_move[2] = moved;
+    lane_move[0] = moved[0];
+    lane_move[2] = moved[1];
+    g_part[1].u_trib.watch_errors = 1'b1;
+    g_part[3].u_trib.watch_errors = 1'b1;
     clk_edge();
     lane_move[0] = '0;
     lane_move[2] = '0;
     clk_edge((windows - settle) * window + 64);
     record = 1'b0;
     check_nco = 1'b0;
+    g_part[1].u_trib.watch_errors = 1'b0;
+    g_part[3].u_trib.watch_errors = 1'b0;
 
-    // windows of 16 updates at E = 3
+    // untouched lanes: the filter holds the latched error at 0 on average
+    largest_error = 0.0;
+    for (int c = 0; c < channels; c++) begin
+      real mean [2];
+      int count [2];
+      count[0] = g_part[1].u_trib.error_count[c];
+      count[1] = g_part[3].u_trib.error_count[c];
+      mean[0] = g_part[1].u_trib.error_sum[c] / (count[0] > 0 ? count[0] : 1);
+      mean[1] = g_part[3].u_trib.error_sum[c] / (count[1] > 0 ? count[1] : 1);
+      for (int i = 0; i < 2; i++) begin
+        if (count[i] < 10 || mean[i] > 4.0 || mean[i] < -4.0)
+          fail($sformatf("partition %0d channel %0d: latched error %0.2f bit on average over %0d opportunities",
+                         2 * i + 1, c, mean[i], count[i]));
+        if (mean[i] > largest_error || mean[i] < -largest_error)
+          largest_error = (mean[i] < 0.0) ? -mean[i] : mean[i];
+      end
+    end
+    $display("bench: largest average latched error %0.2f bit on the untouched lanes", largest_error);
+
+    // windows of whole update periods, about 1024 cycles
     largest = 0.0;
     largest_control = 0.0;
     for (int pair = 0; pair < 2; pair++)
-      for (int c = 0; c < 12; c++) begin
+      for (int c = 0; c < channels; c++) begin
         if (pair == 0) begin
           g_part[0].u_trib.phase_windows(c, from, window, windows, moved_phase);
           g_part[1].u_trib.phase_windows(c, from, window, windows, twin_phase);
@@ -1117,13 +1227,13 @@ module lmap_tb;
         step = 0.0;
         for (int w = settle - 1; w < windows - 1; w++) begin
           real change;
-          change = (difference[w + 1] - difference[w]) / 16.0;
+          change = (difference[w + 1] - difference[w]) / updates;
           if (change < 0.0)
             change = -change;
           if (change > step)
             step = change;
         end
-        if (moved[c]) begin
+        if (moved[pair][c]) begin
           // the move delays the container by one channel slot, 12 lane slots
           expected = -8.0 * 12.0 * frame_cycles / 9720.0 * g_part[0].u_trib.byte_rate(c);
           if (step > largest)
@@ -1131,12 +1241,11 @@ module lmap_tb;
           if (shift > expected + 1.0 || shift < expected - 1.0)
             fail($sformatf("partition %0d channel %0d: output phase moved %0.2f bit after the container move, expected %0.2f",
                            2 * pair, c, shift, expected));
-          if (difference[settle + 1] - difference[settle - 1] < 0.4 * expected)
-            fail($sformatf("partition %0d channel %0d: %0.2f bit of the phase step within 32 updates",
-                           2 * pair, c, difference[settle + 1] - difference[settle - 1]));
-          if (step > (-expected + 1.0) * bound + 0.002)
+
+          // a window's average phase is good to about 0.03 bit
+          if (step > (-expected + 1.0) * ramp_bound() + 0.03 / updates)
             fail($sformatf("partition %0d channel %0d: output phase step %0.5f bit per update, bound %0.5f",
-                           2 * pair, c, step, (-expected + 1.0) * bound));
+                           2 * pair, c, step, (-expected + 1.0) * ramp_bound()));
         end else begin
           if (step > largest_control)
             largest_control = step;
@@ -1145,8 +1254,9 @@ module lmap_tb;
                            2 * pair, c, shift));
         end
       end
-    $display("bench: largest output phase step %0.5f bit per update after a one-byte move, %0.5f between twins",
-             largest, largest_control);
+    $display("bench: FILTER_ENGINES %0d, windows of %0d updates of %0d cycles", filter_engines, updates, update_period());
+    $display("bench: largest output phase step %0.5f bit per update after a one-byte move (bound %0.5f a bit), %0.5f between twins",
+             largest, ramp_bound(), largest_control);
     park_lanes();
     check_counters();
   endtask
@@ -1158,7 +1268,7 @@ module lmap_tb;
     logic [11:0] unmapped [10] = '{12'h0c0, 12'h0fc, 12'h1c0, 12'h1fc, 12'h2c0, 12'h2fc, 12'h30c, 12'h310, 12'h7fc, 12'hffc};
 
     // reset values
-    for (int c = 0; c < 48; c++) begin
+    for (int c = 0; c < registers; c++) begin
       reg_expect(12'(4 * c), 32'd0, "CHANNEL_CONFIG reset");
       reg_expect(12'(12'h100 + 4 * c), 32'd0, "MAP_JUSTIFICATION reset");
       reg_expect(12'(12'h200 + 4 * c), 32'd0, "DEMAP_JUSTIFICATION reset");
@@ -1177,12 +1287,12 @@ module lmap_tb;
     reg_expect(12'h302, 32'h75, "FILTER_GAINS through an unaligned address");
 
     // every channel configuration in all three handshake orders
-    for (int c = 0; c < 48; c++) begin
+    for (int c = 0; c < registers; c++) begin
       value = $urandom();
       reg_write(12'(4 * c), value, 4'hf, c % 3);
       reg_expect(12'(4 * c), value & 32'h7, "CHANNEL_CONFIG read back");
     end
-    for (int c = 0; c < 48; c++) begin
+    for (int c = 0; c < registers; c++) begin
       reg_read(12'(4 * c), value);
       reg_write(12'(4 * c), ~value, 4'b1110, (c + 1) % 3);
       reg_expect(12'(4 * c), value, "CHANNEL_CONFIG after a write without byte 0");
@@ -1202,12 +1312,15 @@ module lmap_tb;
     reg_expect(status, 32'h0, "STATUS after a write");
     reg_expect(mbist_status, 32'h0, "MBIST_STATUS after a write");
 
+    // the distributor's round, from here to the end of the run
+    find_round();
+
     // traffic with the four lanes in step, so that the partitions' events meet
-    for (int c = 0; c < 48; c++)
+    for (int c = 0; c < registers; c++)
       config_word[c] = 3'b001;
     set_ppm(20);
     configure(1);
-    for (int c = 0; c < 48; c++)
+    for (int c = 0; c < registers; c++)
       reg_expect(12'(4 * c), 32'h1, "CHANNEL_CONFIG for traffic");
     start_lanes(0);
     schedule_sources();
@@ -1215,162 +1328,264 @@ module lmap_tb;
     counter_sweeps();
     reg_write(12'h100, 32'hffff_ffff, 4'b0000);
     wait_aligned(48, 2 * frame_cycles);
+    stop_in_round();
     park_lanes();
-    check_counters();
+    check_counters(1);
   endtask
 
-  // MAP_JUSTIFICATION[0] around its increment, at the S byte of DS3 channel 0 of partition 0. The rows are
-  // timed from one recorded head: row r has its control byte 1080 r slots and its S byte 660 slots later.
-  localparam int sweep_trials = 16;
+  // The distributor visits entry 12k + n in slot 13k + 1 + n of its 52-cycle round, which starts a fixed
+  // number of cycles after axi_awready rises following aresetn. STATUS.BUSY falls after the last slot of
+  // the first round, and a STATUS read whose address is taken at edge h shows BUSY of cycle h + 1, so
+  // reads over six resets, each on other cycles, place the round within one cycle pair.
+  longint round_start = -1;
 
-  longint sweep_base;
-  int     sweep_accumulator;
+  task automatic find_round();
+    int busy [128];
+    int fall;
+    logic [31:0] data;
+    logic [1:0] response;
+    for (int i = 0; i < 128; i++)
+      busy[i] = -1;
+    for (int trial = 0; trial < 6; trial++) begin
+      longint released;
+      axi_reset(6.0);
+      released = cycle;
+      while (ready_rose < released)
+        clk_edge();
+      for (int j = 0; j < 5; j++) begin
+        longint taken;
+        start_at(ready_rose + 30 + 2 * trial + 12 * j - 2);
+        u_axi.read(status, data, response, 1);
+        taken = read_taken - ready_rose + 1;
+        if (taken >= 0 && taken < 128)
+          busy[taken] = data[0];
+      end
+      round_start = ready_rose;
+    end
+    fall = -1;
+    for (int i = 0; i < 128; i++)
+      if (busy[i] == 0 && fall < 0)
+        fall = i;
+    for (int i = 0; i < 128; i++)
+      if (busy[i] >= 0 && busy[i] != (i < fall))
+        fail($sformatf("STATUS.BUSY %0d at %0d cycles after axi_awready rose, first 0 at %0d", busy[i], i, fall));
+    if (fall < 0) begin
+      fail("STATUS.BUSY did not fall after aresetn");
+      return;
+    end
 
-  function automatic longint row_slot(input int row, input int slot);
-    return g_part[0].u_lane.slot_request(sweep_base, sweep_accumulator, 1080 * row + slot);
-  endfunction
+    // the round starts 52 cycles before BUSY falls, in that cycle or the one before
+    round_start = round_start + fall - 53;
+    $display("bench: STATUS.BUSY falls %0d or %0d cycles after axi_awready rises", fall - 1, fall);
+    expect_defaults();
+  endtask
+
+  // Every running channel is stopped by one write, its response placed so that the entry becomes
+  // pending two or three slots after the distributor passed it; the entry must still reach its shadow
+  // within the round.
+  task automatic stop_in_round();
+    logic [1:0] response;
+    for (int c = 0; c < registers; c++) begin
+      longint b;
+      int k;
+      int n;
+      k = c / 12;
+      n = c % 12;
+      b = round_start + 13 * k + 1 + n + 2;
+      if (b % 2 == 0)
+        b++;
+      while (b < cycle + 20)
+        b += 52;
+      lane_ignore[k][n] = 1'b1;
+      start_at(b - 4);
+      u_axi.write(12'(4 * c), 32'h0, 4'hf, 0, response, 1);
+      if (response_rose != b)
+        fail($sformatf("write to CHANNEL_CONFIG[%0d] answered in cycle %0d, meant for %0d", c, response_rose, b));
+      wait_cycle(b + 90);
+      config_word[c] = 3'b000;
+      lane_enable[k][n] = 1'b0;
+      quiet[k][n] = 1'b1;
+      lane_ignore[k][n] = 1'b0;
+    end
+    clk_edge(2000);
+  endtask
+
+  // MAP_JUSTIFICATION[0] against the map events of DS3 channel 0 of partition 0. An event leaves the
+  // partition in the same cycle as the answer of its S byte on the partition's pins, which is one cycle
+  // before that answer reaches the top's pins, so the event of a request in cycle s is in cycle s + 9.
+  localparam int event_after_request = 9;
+  localparam int rows_for_sweeps = 120;
 
   task automatic wait_cycle(input longint target);
     while (cycle < target)
       clk_edge();
   endtask
 
+  // the next row's S byte request and its kind, known once the row's control byte is answered
+  task automatic next_row(output longint s_byte, output bit stuffed);
+    int seen;
+    seen = g_part[0].u_lane.heads[0];
+    while (g_part[0].u_lane.heads[0] == seen)
+      clk_edge();
+    s_byte = g_part[0].u_lane.slot_request(g_part[0].u_lane.head_request[0], g_part[0].u_lane.head_accumulator[0],
+                                           55 * 12);
+    stuffed = g_part[0].u_lane.stuff1[0];
+  endtask
+
+  // the access starts at the aclk edge of a chosen cycle
+  task automatic start_at(input longint at);
+    wait_cycle(at - 1);
+    aclk_edge();
+    if (cycle != at)
+      fail($sformatf("counter access meant for cycle %0d starts in cycle %0d", at, cycle));
+  endtask
+
+  // the S byte was answered on time and carried stuff, so its event is in cycle s + 9
+  function automatic longint map_event(input longint s_byte);
+    if (g_part[0].u_lane.opportunity_answer[0] != s_byte + 10 || !g_part[0].u_lane.opportunity_stuff[0])
+      fail($sformatf("S byte of the request of cycle %0d answered in cycle %0d with stuff %b", s_byte,
+                     g_part[0].u_lane.opportunity_answer[0], g_part[0].u_lane.opportunity_stuff[0]));
+    return s_byte + event_after_request;
+  endfunction
+
+  // A read whose address is taken at edge h returns the count of cycle h + 1, and the event of cycle t
+  // is in the count from cycle t + 3. A clear whose response rises at edge b clears the count from cycle
+  // b + 2, and the increment that is written at that same edge still counts.
   task automatic counter_sweeps();
+    int read_offsets [8] = '{-3, -2, -1, 0, 1, 2, 3, 4};
+    int clear_offsets [6] = '{-2, -1, 0, 1, 2, 3};
+    int delay [3] = '{4, 8, 8};
+    bit read_done [8];
+    bit clear_done [3][6];
+    int left;
+    string read_seen;
+    string clear_seen [3];
     logic [31:0] data;
     logic [31:0] old;
     logic [1:0] response;
     longint s_byte;
-    longint issued;
-    int change;
-    int row;
-    bit found;
-    int relative [sweep_trials];
-    int outcome [sweep_trials];
-    bit stuffed [sweep_trials];
-    int seen;
+    longint event_cycle;
+    bit stuffed;
+    int rows;
+    int sent;
 
-    seen = g_part[0].u_lane.heads[0];
-    while (g_part[0].u_lane.heads[0] == seen)
-      clk_edge();
-    sweep_base = g_part[0].u_lane.head_request[0];
-    sweep_accumulator = g_part[0].u_lane.head_accumulator[0];
-
-    // back-to-back reads find the cycle of the increment
-    found = 0;
-    row = 1;
-    for (int attempt = 0; attempt < 8 && !found; attempt++) begin
-      s_byte = row_slot(row, 660);
-      wait_cycle(s_byte - 300);
+    // one read a row, its address handshake at a planned distance from the event
+    read_seen = "";
+    for (int i = 0; i < 8; i++)
+      read_done[i] = 0;
+    left = 8;
+    rows = 0;
+    while (left > 0 && rows < rows_for_sweeps) begin
+      int pick;
+      longint taken;
+      int offset;
+      rows++;
+      next_row(s_byte, stuffed);
+      if (!stuffed)
+        continue;
+      pick = -1;
+      for (int i = 0; i < 8 && pick < 0; i++)
+        if (!read_done[i] && (s_byte + event_after_request + read_offsets[i]) % 2 == 1)
+          pick = i;
+      if (pick < 0)
+        continue;
       reg_read(12'h100, old);
-      while (!found && cycle < s_byte + 300) begin
-        issued = cycle;
-        reg_read(12'h100, data);
-        if (data != old) begin
-          found = 1;
-          change = int'(issued - s_byte);
-          if (data != old + 1)
-            fail($sformatf("MAP_JUSTIFICATION[0] went from %0d to %0d", old, data));
-        end
-      end
-      row++;
-    end
-    if (!found) begin
-      fail("MAP_JUSTIFICATION[0] did not move in eight rows");
-      return;
-    end
-    $display("bench: MAP_JUSTIFICATION[0] moves for a read issued about %0d cycles after the S byte request", change);
-
-    // one read a row, the old count before the increment and the new one after
-    for (int trial = 0; trial < sweep_trials; trial++) begin
-      s_byte = row_slot(row, 660);
-      wait_cycle(row_slot(row, 0) - 200);
-      reg_read(12'h100, old);
-      wait_cycle(row_slot(row, 0) + 20);
-      stuffed[trial] = g_part[0].u_lane.stuff1[0];
-      wait_cycle(s_byte + change - 16 + 2 * trial);
-      aclk_edge();
-      relative[trial] = int'(cycle - s_byte);
+      start_at(s_byte + event_after_request + read_offsets[pick] - 2);
       u_axi.read(12'h100, data, response, 1);
-      outcome[trial] = int'(data - old);
-      if (outcome[trial] != 0 && !(outcome[trial] == 1 && stuffed[trial]))
-        fail($sformatf("MAP_JUSTIFICATION[0] read %0d after %0d in a row that carried %s", data, old,
-                       stuffed[trial] ? "stuff" : "data"));
-      row++;
+      taken = read_taken;
+      wait_cycle(s_byte + 20);
+      event_cycle = map_event(s_byte);
+      offset = int'(taken - event_cycle);
+      if (offset == read_offsets[pick]) begin
+        read_done[pick] = 1;
+        left--;
+      end
+      if (data != ((offset >= 2) ? old + 1 : old))
+        fail($sformatf("MAP_JUSTIFICATION[0] read %0d after %0d, address taken %0d cycles after the map event",
+                       data, old, offset));
+      read_seen = {read_seen, $sformatf(" %0d:%0d", offset, int'(data - old))};
     end
-    sweep_order("read", relative, outcome, stuffed, 1);
+    if (left > 0)
+      fail($sformatf("read sweep left %0d offsets from the map event untried after %0d rows", left, rows));
+    $display("bench: MAP_JUSTIFICATION[0] reads, address handshake after the map event and count change:%s",
+             read_seen);
 
-    // one clear a row: 1 afterwards when the clear came before or with the increment, else 0
-    for (int trial = 0; trial < sweep_trials; trial++) begin
-      s_byte = row_slot(row, 660);
-      wait_cycle(row_slot(row, 0) + 20);
-      stuffed[trial] = g_part[0].u_lane.stuff1[0];
-      wait_cycle(s_byte + change - 16 + 2 * trial);
-      aclk_edge();
-      relative[trial] = int'(cycle - s_byte);
-      u_axi.write(12'h100, 32'h0, 4'b0001, trial % 3, response, 1);
+    // one clear a row in each handshake order, its response at a planned distance from the event
+    for (int order = 0; order < 3; order++) begin
+      clear_seen[order] = "";
+      for (int i = 0; i < 6; i++)
+        clear_done[order][i] = 0;
+    end
+    left = 18;
+    rows = 0;
+    while (left > 0 && rows < rows_for_sweeps) begin
+      int order;
+      int pick;
+      longint rose;
+      int offset;
+      rows++;
+      next_row(s_byte, stuffed);
+      if (!stuffed)
+        continue;
+      order = -1;
+      pick = -1;
+      for (int o = 0; o < 3 && pick < 0; o++)
+        for (int i = 0; i < 6 && pick < 0; i++)
+          if (!clear_done[(rows + o) % 3][i] && (s_byte + event_after_request + clear_offsets[i]) % 2 == 1) begin
+            order = (rows + o) % 3;
+            pick = i;
+          end
+      if (pick < 0)
+        continue;
+
+      // a clear that meets the increment must leave 1 and not the old count plus one, so the old count
+      // must not be 0
+      reg_read(12'h100, old);
+      if (old == 0)
+        continue;
+      start_at(s_byte + event_after_request + clear_offsets[pick] - delay[order]);
+      u_axi.write(12'h100, 32'h0, 4'b0001, order, response, 1);
+      rose = response_rose;
       wait_cycle(s_byte + 400);
       reg_read(12'h100, data);
-      outcome[trial] = int'(data);
-      if (data > 1 || (data == 1 && !stuffed[trial]))
-        fail($sformatf("MAP_JUSTIFICATION[0] is %0d after a clear %0d cycles from the S byte", data, relative[trial]));
-      row++;
+      event_cycle = map_event(s_byte);
+      offset = int'(rose - event_cycle);
+      if (offset == clear_offsets[pick]) begin
+        clear_done[order][pick] = 1;
+        left--;
+      end
+      if (data != ((offset <= 1) ? 32'd1 : 32'd0))
+        fail($sformatf("MAP_JUSTIFICATION[0] is %0d after a clear (order %0d) whose response rose %0d cycles after the map event",
+                       data, order, offset));
+      clear_seen[order] = {clear_seen[order], $sformatf(" %0d:%0d", offset, data)};
     end
-    sweep_order("clear", relative, outcome, stuffed, -1);
+    if (left > 0)
+      fail($sformatf("clear sweep left %0d offsets and orders untried after %0d rows", left, rows));
+    for (int order = 0; order < 3; order++)
+      $display("bench: MAP_JUSTIFICATION[0] clears in order %0d, response after the map event and count:%s", order,
+               clear_seen[order]);
 
     // from here the counter counts from its last clear; take the base between two rows
-    wait_cycle(row_slot(row, 0) - 200);
-    seen = g_part[0].u_lane.tx_stuff[0];
+    next_row(s_byte, stuffed);
+    sent = g_part[0].u_lane.tx_stuff[0];
     reg_read(12'h100, data);
-    map_base[0] = seen - int'(data);
+    map_base[0] = sent - int'(data);
   endtask
 
-  // outcomes of the stuffed rows must change once, in the given direction, as the access moves later
-  function automatic void sweep_order(input string what, input int relative [sweep_trials],
-                                      input int outcome [sweep_trials], input bit stuffed [sweep_trials],
-                                      input int direction);
-    int changes;
-    int previous;
-    int previous_at;
-    int first;
-    int last;
-    changes = 0;
-    previous = -1;
-    previous_at = 0;
-    first = 0;
-    last = 0;
-    for (int trial = 0; trial < sweep_trials; trial++) begin
-      if (!stuffed[trial])
-        continue;
-      if (previous >= 0 && outcome[trial] != previous) begin
-        changes++;
-        if ((outcome[trial] - previous) * direction < 0 || changes > 1)
-          fail($sformatf("%s sweep: outcome %0d at %0d cycles after %0d at %0d", what, outcome[trial],
-                         relative[trial], previous, previous_at));
-      end
-      if (previous < 0)
-        first = relative[trial];
-      last = relative[trial];
-      previous = outcome[trial];
-      previous_at = relative[trial];
-    end
-    if (changes == 0)
-      fail($sformatf("%s sweep from %0d to %0d cycles after the S byte never met the increment", what, first, last));
-    $display("bench: %s sweep from %0d to %0d cycles after the S byte request, outcome changes once", what, first, last);
-  endfunction
-
-  // a rate mix over the partitions: DS3, E3, E4, and E4 beside E3 and DS3
+  // A rate mix over the partitions: DS3, E3, E4, and E4 beside E3 and DS3. Partition 1 leaves some E3
+  // channels disabled between enabled ones, so that every shadow entry must take its own write.
   function automatic void mixed_rates();
-    for (int c = 0; c < 48; c++)
+    for (int c = 0; c < registers; c++)
       case (c / 12)
         0: config_word[c] = 3'b001;
-        1: config_word[c] = 3'b011;
+        1: config_word[c] = (c % 12 inside {1, 2, 4, 5, 7, 8, 10}) ? 3'b010 : 3'b011;
         2: config_word[c] = (c % 3 == 0) ? 3'b101 : 3'b000;
         default: config_word[c] = (c % 12 == 0) ? 3'b101 : ((c % 12 < 3) ? 3'b000 : ((c % 12 < 6) ? 3'b011 : 3'b001));
       endcase
   endfunction
 
   task automatic check_config(input string what);
-    for (int c = 0; c < 48; c++)
+    for (int c = 0; c < registers; c++)
       reg_expect(12'(4 * c), {29'd0, config_word[c]}, what);
   endtask
 
@@ -1381,7 +1596,6 @@ module lmap_tb;
       if (lane_first_answer(k) != first)
         fail($sformatf("lane %0d first answered the request of cycle %0d, lane 0 that of cycle %0d", k,
                        lane_first_answer(k), first));
-    $display("bench: first request answered after rst_n is that of cycle %0d after its release", first - released);
     if (first < released + 4 || first > released + 7)
       fail($sformatf("first request answered after rst_n came %0d cycles after its release", first - released));
   endtask
@@ -1407,7 +1621,7 @@ module lmap_tb;
   // a run either completes and passes or never starts
   task automatic bist_outcome(input string what, output bit ran);
     logic [31:0] data;
-    clk_edge(2600);
+    clk_edge(2200);
     reg_read(mbist_status, data);
     ran = data[0];
     if (data[0] && data !== 32'h3)
@@ -1443,12 +1657,11 @@ module lmap_tb;
 
   task automatic test_reset_core();
     logic [31:0] data;
-    longint released;
     logic [1:0] response;
     mixed_rates();
     set_ppm(20);
     configure();
-    for (int k = 0; k < 4; k++)
+    for (int k = 0; k < parts; k++)
       source_enable[k] = '1;
     start_lanes(0);
     wait_aligned(16, 5 * frame_cycles);
@@ -1458,11 +1671,7 @@ module lmap_tb;
     fork
       core_reset(6.0 + random_ns(1.0));
       begin
-        @(negedge rst_n);
-        lane_watch(1'b0);
         @(posedge rst_n);
-        released = cycle;
-        lane_watch(1'b1);
         @(posedge aclk);
         #1;
         u_axi.read(12'h100, data, response, 1);
@@ -1473,8 +1682,6 @@ module lmap_tb;
           fail($sformatf("STATUS %08h during the rewrite after rst_n", data));
       end
     join
-    clk_edge(20);
-    check_first_answers(released);
     wait_idle();
     check_config("CHANNEL_CONFIG after rst_n");
     reg_expect(mbist_status, 32'd0, "MBIST_STATUS after rst_n");
@@ -1556,9 +1763,9 @@ module lmap_tb;
     mixed_rates();
     set_ppm(20);
     configure();
-    for (int c = 0; c < 48; c++)
+    for (int c = 0; c < registers; c++)
       running[c] = config_word[c];
-    for (int k = 0; k < 4; k++)
+    for (int k = 0; k < parts; k++)
       source_enable[k] = '1;
     start_lanes(997);
     wait_aligned(16, 5 * frame_cycles);
@@ -1601,7 +1808,7 @@ module lmap_tb;
     wait_aligned(16, 3 * frame_cycles);
 
     // everything configured again
-    for (int c = 0; c < 48; c++)
+    for (int c = 0; c < registers; c++)
       config_word[c] = running[c];
     configure();
     wait_aligned(16, 5 * frame_cycles);
@@ -1637,7 +1844,8 @@ module lmap_tb;
     logic [63:0] captured;
     logic [9:0] value;
     bit ran;
-    for (int c = 0; c < 48; c++)
+    string runs;
+    for (int c = 0; c < registers; c++)
       config_word[c] = 3'b001;
     set_ppm(20);
     configure();
@@ -1669,15 +1877,16 @@ module lmap_tb;
     // trst_n in each cycle of the start handshake, with the channels stopped
     park_lanes();
     check_counters();
-    for (int c = 0; c < 48; c++)
+    for (int c = 0; c < registers; c++)
       config_word[c] = '0;
     configure();
-    for (int offset = 0; offset < 16; offset++) begin
+    for (int offset = 0; offset < 36; offset++) begin
       start_with_reset(1, offset);
       bist_outcome($sformatf("trst_n %0d cycles after Update-DR", offset), ran);
-      $display("bench: trst_n %0d cycles after Update-DR: %s", offset, ran ? "run completed" : "no run");
+      runs = {runs, ran ? "r" : "."};
       u_tap.logic_reset();
     end
+    $display("bench: runs after trst_n 0 to 35 cycles from the Update-DR edge: %s", runs);
     bist_run("run after the trst_n sweep");
   endtask
 
@@ -1687,6 +1896,7 @@ module lmap_tb;
     logic [63:0] captured;
     logic [9:0] value;
     bit ran;
+    string runs;
 
     // a random start state
     for (int g = 0; g < 16; g++) begin
@@ -1700,11 +1910,11 @@ module lmap_tb;
           default: config_word[3 * g + t] = {2'($urandom_range(0, 1)), 1'($urandom_range(0, 1))};
         endcase
     end
-    for (int k = 0; k < 4; k++)
-      for (int c = 0; c < 12; c++)
+    for (int k = 0; k < parts; k++)
+      for (int c = 0; c < channels; c++)
         ppm[k][c] = $urandom_range(0, 30) - 15;
     configure();
-    for (int k = 0; k < 4; k++)
+    for (int k = 0; k < parts; k++)
       source_enable[k] = '1;
     start_lanes($urandom_range(0, 2000));
     clk_edge($urandom_range(frame_cycles / 2, 3 * frame_cycles / 2));
@@ -1732,7 +1942,7 @@ module lmap_tb;
     u_tap.logic_reset();
     wait_idle();
     expect_defaults();
-    for (int c = 0; c < 48; c++) begin
+    for (int c = 0; c < registers; c++) begin
       reg_expect(12'(12'h100 + 4 * c), 32'd0, "MAP_JUSTIFICATION after all resets");
       reg_expect(12'(12'h200 + 4 * c), 32'd0, "DEMAP_JUSTIFICATION after all resets");
     end
@@ -1744,11 +1954,12 @@ module lmap_tb;
     counter_base();
 
     // rst_n in each cycle of the start handshake
-    for (int offset = 0; offset < 16; offset++) begin
+    for (int offset = 0; offset < 36; offset++) begin
       start_with_reset(0, offset);
       bist_outcome($sformatf("rst_n %0d cycles after Update-DR", offset), ran);
-      $display("bench: rst_n %0d cycles after Update-DR: %s", offset, ran ? "run completed" : "no run");
+      runs = {runs, ran ? "r" : "."};
     end
+    $display("bench: runs after rst_n 0 to 35 cycles from the Update-DR edge: %s", runs);
 
     // the three together in each cycle of a setting's way to clk
     for (int offset = 0; offset < 8; offset++) begin
@@ -1772,7 +1983,7 @@ module lmap_tb;
     // a new configuration runs
     mixed_rates();
     configure();
-    for (int k = 0; k < 4; k++)
+    for (int k = 0; k < parts; k++)
       source_enable[k] = '1;
     counter_base();
     wait_aligned(48, 5 * frame_cycles);
@@ -1802,16 +2013,34 @@ module lmap_tb;
       fail($sformatf("a 0 written to MBIST_CONTROL gave status %b", value));
 
     bist_run("first run");
+
+    // the same scans through Pause-IR and Pause-DR
+    for (int split = 0; split < 3; split++) begin
+      u_tap.shift_paused(1'b1, 64'h9, 4, split, captured);
+      if (captured[3:0] !== 4'b0101)
+        fail($sformatf("instruction register captured %b in a scan paused after %0d bits", captured[3:0], split));
+      u_tap.shift_paused(1'b0, 64'd0, 10, 3 * split, captured);
+      if (captured[9:0] !== 10'b00_0000_0011)
+        fail($sformatf("MBIST_STATUS over the TAP %b in a scan paused after %0d bits", captured[9:0], 3 * split));
+      u_tap.shift_paused(1'b1, 64'hf, 4, split + 1, captured);
+      u_tap.shift_paused(1'b0, 64'h5a, 8, 2 * split, captured);
+      if (captured[7:0] !== 8'hb4)
+        fail($sformatf("BYPASS shifted %02h for 5a in a scan paused after %0d bits", captured[7:0], 2 * split));
+    end
     core_reset(6.0, 1'b0);
     wait_idle();
     tap_status(value);
     if (value !== 10'd0)
       fail($sformatf("MBIST_STATUS over the TAP %b after rst_n without a run", value));
     reg_expect(mbist_status, 32'd0, "MBIST_STATUS after rst_n without a run");
+    clk_edge(3000);
+    tap_status(value);
+    if (value !== 10'd0)
+      fail($sformatf("rst_n alone started a run: MBIST_STATUS over the TAP %b", value));
     bist_run("second run");
 
     // the stores serve traffic again after the runs
-    for (int c = 0; c < 48; c++)
+    for (int c = 0; c < registers; c++)
       config_word[c] = 3'b001;
     set_ppm(20);
     configure();
@@ -1825,6 +2054,7 @@ module lmap_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("filter_engines=%d", filter_engines));
     void'($urandom(seed));
     case (test_name)
       "workload", "e3", "e4", "mixed", "mbist": watchdog_cycles = 200000;

@@ -28,10 +28,7 @@ module lmap_tb_axi (
 
   int errors = 0;
   bit abandoned = 0;
-  int writes = 0;
-  int reads = 0;
   logic hold_in_reset = 1'b0;
-  logic held_accepted = 1'b0;
 
   initial begin
     axi_awaddr = '0;
@@ -63,10 +60,8 @@ module lmap_tb_axi (
       fail("rvalid without an open read");
     if (!aresetn && (axi_bvalid || axi_rvalid))
       fail("response during aresetn");
-    if (!aresetn && ((axi_awvalid && axi_awready) || (axi_wvalid && axi_wready) || (axi_arvalid && axi_arready))) begin
-      held_accepted <= 1'b1;
+    if (!aresetn && ((axi_awvalid && axi_awready) || (axi_wvalid && axi_wready) || (axi_arvalid && axi_arready)))
       fail("a transfer was accepted during aresetn");
-    end
   end
 
   // drives change shortly after the edge at which the inputs were sampled
@@ -194,7 +189,6 @@ module lmap_tb_axi (
     #(hold_ns);
     axi_bready = 1'b0;
     write_open = 1'b0;
-    writes++;
   endtask
 
   task automatic read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
@@ -256,7 +250,6 @@ module lmap_tb_axi (
     #(hold_ns);
     axi_rready = 1'b0;
     read_open = 1'b0;
-    reads++;
   endtask
 
 endmodule

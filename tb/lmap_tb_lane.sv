@@ -3,19 +3,19 @@
 module lmap_tb_lane (
   input  logic        clk,
   input  int          lane,
-  input  int          seed,
   input  logic        run,
   input  int          start_delay,
   input  logic [11:0] channel_enable,
   input  logic [23:0] channel_rate,
   input  logic [11:0] restart,
   input  logic [11:0] ignore,
+  input  logic        active,
   input  logic        expect_answers,
-  input  logic        check_decisions,
   input  logic        drift,
   input  logic        corrupt,
   input  logic [11:0] move,
   input  logic        keep_moves,
+  input  logic        align_starts,
   input  logic        vector_mode,
   input  logic        measure,
   input  logic        trib_in_valid,
@@ -67,7 +67,6 @@ module lmap_tb_lane (
 
   int errors = 0;
   longint cycle = 0;
-  longint frames = 0;
   longint out_cycles = 0;
   longint in_cycles = 0;
   longint window_cycles = 0;
@@ -77,7 +76,6 @@ module lmap_tb_lane (
   logic   answer_watch = 1'b0;
   int     tx_stuff [12];
   int     rx_stuff [12];
-  int     tx_units [12];
   int     drift_moves = 0;
   int     corrupted = 0;
 
@@ -112,6 +110,7 @@ module lmap_tb_lane (
   int     bit_total [12];
   int     bit_start [12];
   int     last_fill [12];
+  longint start_request [12];
   int     fills_seen [12];
   decision_t pending [$];
 
@@ -131,6 +130,19 @@ module lmap_tb_lane (
   longint head_request [12];
   int     head_accumulator [12];
   int     heads [12];
+  longint opportunity_answer [12];
+  logic   opportunity_stuff [12];
+
+  // opportunities sent to the receive side, with the information bits of the channel's containers up to
+  // and including the byte that holds S
+  typedef struct {
+    longint at;
+    int     channel;
+    int     written;
+  } latch_t;
+
+  latch_t latches [$];
+  int     rx_bits [12];
 
   // received lane from the model's vectors
   logic [11:0] vector_memory [vector_size];
@@ -295,6 +307,7 @@ module lmap_tb_lane (
 
   function automatic void restart_channel(input int channel);
     started[channel] = 1'b0;
+    start_request[channel] = -1;
     first_byte[channel] = -1;
     history_mark[channel] = byte_total[channel];
     early_count[channel] = 0;
@@ -309,6 +322,7 @@ module lmap_tb_lane (
     rx_c2_count[channel] = 0;
     rx_c1_ones[channel] = 0;
     rx_c2_ones[channel] = 0;
+    rx_bits[channel] = 0;
     for (int k = pending.size() - 1; k >= 0; k--)
       if (pending[k].channel == channel)
         pending.delete(k);
@@ -373,11 +387,30 @@ module lmap_tb_lane (
     return first_byte[d.channel] >= 0 && cycle >= d.request + 20;
   endfunction
 
+  // a channel starts at the first row 1 whose first byte finds the fill at the threshold, and the fill
+  // stays within a byte of the threshold while the channel waits
+  function automatic void check_start(input int channel, input logic [1:0] rate);
+    logic agree;
+    int value;
+    agree = 0;
+    for (longint s = start_request[channel] + 3; s <= start_request[channel] + 8; s++) begin
+      value = fill(channel, s);
+      if (value >= threshold(rate, 0) && value <= threshold(rate, 0) + 8)
+        agree = 1;
+    end
+    start_fill: assert (agree)
+      else fail($sformatf("channel %0d started with fill %0d, threshold %0d", channel,
+                          fill(channel, start_request[channel] + 3), threshold(rate, 0)));
+    start_request[channel] = -1;
+  endfunction
+
   function automatic void check_decision(input decision_t d);
     logic agree;
     int low;
     int high;
     int value;
+    if (start_request[d.channel] >= 0)
+      check_start(d.channel, d.rate);
     agree = 0;
     low = 1 << 30;
     high = -(1 << 30);
@@ -393,8 +426,8 @@ module lmap_tb_lane (
     decisions_checked++;
     last_fill[d.channel] = low;
     fills_seen[d.channel]++;
-    if (!agree)
-      fail($sformatf("channel %0d decided %s%s with fill %0d to %0d in the six cycles before its control byte",
+    stuff_loop: assert (agree)
+      else fail($sformatf("channel %0d decided %s%s with fill %0d to %0d in the six cycles before its control byte",
                      d.channel, d.first ? "stuff" : "data", d.rate == 2'd1 ? (d.second ? "/stuff" : "/data") : "",
                      low, high));
   endfunction
@@ -429,6 +462,9 @@ module lmap_tb_lane (
       else begin
         started[channel] = 1'b1;
         bit_start[channel] = bit_total[channel];
+        start_request[channel] = request;
+        if (align_starts)
+          gap[channel] = aligning_moves(channel, s.rate);
       end
     end
 
@@ -461,7 +497,7 @@ module lmap_tb_lane (
       d.first = stuff1[channel];
       d.second = stuff2[channel];
       d.rate = s.rate;
-      if (check && check_decisions)
+      if (check)
         pending.push_back(d);
       head_request[channel] = request;
       head_accumulator[channel] = accumulator_history[int'(request % 16)];
@@ -480,21 +516,19 @@ module lmap_tb_lane (
           c1_ones[channel] += data[b];
           if (check && c1_count[channel] == 5 && c1_ones[channel] != 0 && c1_ones[channel] != 5)
             fail($sformatf("channel %0d control bits of one opportunity differ", channel));
-          if (c1_count[channel] == 5)
-            tx_units[channel]++;
         end else begin
           c2_count[channel]++;
           c2_ones[channel] += data[b];
           if (check && c2_count[channel] == 5 && c2_ones[channel] != 0 && c2_ones[channel] != 5)
             fail($sformatf("channel %0d C2 bits of one subframe differ", channel));
-          if (c2_count[channel] == 5)
-            tx_units[channel]++;
         end
         if (check && data[b] != (control1[b] ? stuff1[channel] : stuff2[channel]))
           fail($sformatf("channel %0d control bit row %0d byte %0d is %b", channel, s.row + 1, s.index, data[b]));
       end else if (opportunity1[b] || opportunity2[b]) begin
         logic stuff;
         stuff = opportunity1[b] ? stuff1[channel] : stuff2[channel];
+        opportunity_answer[channel] = request + latency;
+        opportunity_stuff[channel] = stuff;
         if (stuff)
           tx_stuff[channel]++;
         if (stuff) begin
@@ -536,10 +570,27 @@ module lmap_tb_lane (
         rx_c2_count[channel]++;
         rx_c2_ones[channel] += data[k];
       end
-      if (opportunity1[k] && rx_c1_count[channel] == 5 && rx_c1_ones[channel] >= 3)
-        rx_stuff[channel]++;
-      if (opportunity2[k] && rx_c2_count[channel] == 5 && rx_c2_ones[channel] >= 3)
-        rx_stuff[channel]++;
+      if (info[k])
+        rx_bits[channel]++;
+      if (opportunity1[k]) begin
+        if (rx_c1_count[channel] == 5 && rx_c1_ones[channel] >= 3)
+          rx_stuff[channel]++;
+        else
+          rx_bits[channel]++;
+      end
+      if (opportunity2[k]) begin
+        if (rx_c2_count[channel] == 5 && rx_c2_ones[channel] >= 3)
+          rx_stuff[channel]++;
+        else
+          rx_bits[channel]++;
+      end
+    end
+    if (opportunity1 != 8'h00 || opportunity2 != 8'h00) begin
+      latch_t item;
+      item.at = cycle;
+      item.channel = channel;
+      item.written = rx_bits[channel];
+      latches.push_back(item);
     end
   endfunction
 
@@ -618,12 +669,14 @@ module lmap_tb_lane (
       bit_total[c] = 0;
       bit_start[c] = 0;
       last_fill[c] = 0;
+      start_request[c] = -1;
       fills_seen[c] = 0;
       tx_stuff[c] = 0;
       rx_stuff[c] = 0;
-      tx_units[c] = 0;
       heads[c] = 0;
       head_request[c] = -1;
+      opportunity_answer[c] = -1;
+      opportunity_stuff[c] = 1'b0;
       gap[c] = 0;
       early_count[c] = 0;
       fifo_head[c] = 0;
@@ -632,6 +685,7 @@ module lmap_tb_lane (
       c2_count[c] = 0;
       rx_c1_count[c] = 0;
       rx_c2_count[c] = 0;
+      rx_bits[c] = 0;
       flip1[c] = '0;
       flip2[c] = '0;
       for (int k = 0; k < ring; k++) begin
@@ -670,7 +724,7 @@ module lmap_tb_lane (
     // answer to the request of cycle - 11
     request = cycle - latency - 1;
     requested = request >= 0 && request_history[int'(request % 16)];
-    if (request >= 0) begin
+    if (request >= 0 && active) begin
       if (sdh_out_valid !== requested && (requested ? expect_history[int'(request % 16)] : 1'b1))
         fail($sformatf("sdh_out_valid %b for the request of cycle %0d (%0s)", sdh_out_valid, request,
                        requested ? "made" : "not made"));
@@ -786,7 +840,6 @@ module lmap_tb_lane (
     sdh_out_frame <= requested && slot == 0;
     if (requested) begin
       if (slot == 0) begin
-        frames++;
         frame_request = cycle;
         frame_accumulator = accumulator;
       end
@@ -795,6 +848,37 @@ module lmap_tb_lane (
         plan_moves();
     end
   end
+
+  // A move delays a channel's container by one of its slots (12 lane slots for a C-3, 4 for a C-4). Moves
+  // before the receive side's NCO starts shift its byte timing, and this choice brings the carries of the
+  // lane's channels of one rate within about two cycles of each other, so that the output arbiter sees
+  // its worst queues.
+  function automatic int aligning_moves(input int channel, input logic [1:0] rate);
+    real slot_cycles;
+    real period;
+    real offset;
+    real best;
+    int moves;
+    int spacing;
+    slot_cycles = real'(frame_cycles) / real'(slots);
+    period = 8.0 * 8000.0 * frame_cycles / (rate == 2'd2 ? 139264000.0 : (rate == 2'd1 ? 34368000.0 : 44736000.0));
+    offset = slot_cycles * (rate == 2'd2 ? channel / 3 : 4 * (channel % 3) + channel / 3);
+    spacing = (rate == 2'd2) ? 4 : 12;
+    best = period;
+    moves = 0;
+    for (int m = 0; m < 7; m++) begin
+      real phase;
+      phase = offset + spacing * slot_cycles * m;
+      phase = phase - period * $floor(phase / period);
+      if (phase > period / 2.0)
+        phase = period - phase;
+      if (phase < best) begin
+        best = phase;
+        moves = m;
+      end
+    end
+    return moves;
+  endfunction
 
   // requests cut by a reset are not owed an answer
   function automatic void forgive_answers();

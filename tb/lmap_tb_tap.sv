@@ -104,6 +104,49 @@ module lmap_tb_tap (
     step(1'b0, 1'b0);
   endtask
 
+  task automatic shift_bits(input logic [63:0] data_in, input int from, input int to, inout logic [63:0] data_out);
+    for (int i = from; i < to; i++) begin
+      @(negedge tck);
+      #5;
+      jtag_tms = (i == to - 1);
+      jtag_tdi = data_in[i];
+      @(posedge tck);
+      data_out[i] = jtag_tdo;
+    end
+  endtask
+
+  // the same scan through Pause: split 0 goes from Capture to Exit1 without shifting, others pause after
+  // that many bits and once more before Update
+  task automatic shift_paused(input bit instruction, input logic [63:0] data_in, input int length, input int split,
+                              output logic [63:0] data_out);
+    data_out = '0;
+    step(1'b1, 1'b0);
+    if (instruction)
+      step(1'b1, 1'b0);
+    step(1'b0, 1'b0);
+    if (split == 0) begin
+      step(1'b1, 1'b0);
+      step(1'b0, 1'b0);
+      step(1'b0, 1'b0);
+      step(1'b1, 1'b0);
+      step(1'b0, 1'b0);
+      shift_bits(data_in, 0, length, data_out);
+      step(1'b1, 1'b0);
+    end else begin
+      step(1'b0, 1'b0);
+      shift_bits(data_in, 0, split, data_out);
+      step(1'b0, 1'b0);
+      step(1'b1, 1'b0);
+      step(1'b0, 1'b0);
+      shift_bits(data_in, split, length, data_out);
+      step(1'b0, 1'b0);
+      step(1'b0, 1'b0);
+      step(1'b1, 1'b0);
+      step(1'b1, 1'b0);
+    end
+    step(1'b0, 1'b0);
+  endtask
+
   task automatic instruction(input logic [3:0] code);
     logic [63:0] captured;
     shift(1'b1, {60'd0, code}, 4, captured);
@@ -113,11 +156,6 @@ module lmap_tb_tap (
 
   task automatic data(input logic [63:0] data_in, input int length, output logic [63:0] data_out);
     shift(1'b0, data_in, length, data_out);
-  endtask
-
-  // idle cycles in run-test/idle
-  task automatic idle(input int cycles);
-    repeat (cycles) step(1'b0, 1'b0);
   endtask
 
 endmodule

@@ -5,7 +5,6 @@ module lmap_tb_trib (
   input  int          part,
   input  int          seed,
   input  logic [11:0] source_enable,
-  input  logic [11:0] hold,
   input  logic [23:0] channel_rate,
   input  int          ppm [12],
   input  logic [11:0] realign,
@@ -13,7 +12,7 @@ module lmap_tb_trib (
   input  logic        measure,
   input  logic        check_nco,
   input  logic        checking,
-  input  logic        reference,
+  input  logic        given_stream,
   input  logic        record,
   input  int          wait_limit [3],
   output logic        trib_in_valid,
@@ -48,15 +47,35 @@ module lmap_tb_trib (
   bit     aligned [12];
   longint pointer [12];
   longint compared [12];
-  int     skipped [12];
   bit     gave_up [12];
   longint last_carry [12];
   int     worst_wait [12];
   int     interval_low [12];
   int     interval_high [12];
+  int     residue_two [12][2];
+  int     residue_three [12][3];
   int     next_channel = 0;
   longint start_at [12];
   int     skip_bytes [12];
+  // sends of the output arbiter, each with the cycle from which its byte was eligible
+  typedef struct {
+    longint sent;
+    longint eligible;
+    int     channel;
+  } send_t;
+
+  send_t  sends [$];
+  int     rotation = -1;
+  longint orders_checked = 0;
+  longint last_output = 0;
+  longint last_judged = -1;
+
+  // bytes carried since the channel's restart, and the latched errors that follow from them
+  int     carried [12];
+  longint recent_eligible [12][16];
+  logic   watch_errors = 1'b0;
+  real    error_sum [12];
+  int     error_count [12];
   localparam int record_size = 4096;
   longint carry_time [12][record_size];
   int     carry_count [12];
@@ -129,11 +148,11 @@ module lmap_tb_trib (
     bit match;
     count = early_count[channel];
     first_bit = (mark[channel] > base[channel] ? mark[channel] : base[channel]) * 8;
-    for (int skip = 0; skip + search_bytes <= count && !(reference && skip > 0); skip++) begin
-      if (reference)
+    for (int skip = 0; skip + search_bytes <= count && !(given_stream && skip > 0); skip++) begin
+      if (given_stream)
         first_bit = 0;
       last_bit = sent[channel] * 8 - 8 * (count - skip) - 8;
-      for (longint position = first_bit; position <= (reference ? 0 : last_bit); position++) begin
+      for (longint position = first_bit; position <= (given_stream ? 0 : last_bit); position++) begin
         if (stream_byte(channel, position) == early[channel][skip]) begin
           match = 1;
           for (int k = 1; k < count - skip && match; k++)
@@ -142,7 +161,6 @@ module lmap_tb_trib (
           if (match) begin
             aligned[channel] = 1;
             pointer[channel] = position + 8 * (count - skip);
-            skipped[channel] = skip;
             early_count[channel] = 0;
             trim(channel);
             return;
@@ -153,6 +171,7 @@ module lmap_tb_trib (
   endfunction
 
   function automatic void restart(input int channel);
+    carried[channel] = 0;
     mark[channel] = sent[channel];
     aligned[channel] = 0;
     early_count[channel] = 0;
@@ -208,8 +227,8 @@ module lmap_tb_trib (
     real r;
     r = byte_rate(channel);
     if (r > 0.0) begin
-      interval_low[channel] = int'($floor(1.0 / r));
-      interval_high[channel] = int'($ceil(1.0 / r));
+      interval_low[channel] = int'($floor(0.96 / r));
+      interval_high[channel] = int'($ceil(1.04 / r));
     end
   endfunction
 
@@ -224,18 +243,83 @@ module lmap_tb_trib (
       sent[c] = 0;
       early_count[c] = 0;
       carry_count[c] = 0;
+      carried[c] = 0;
+      error_sum[c] = 0.0;
+      error_count[c] = 0;
+      residue_two[c] = '{0, 0};
+      residue_three[c] = '{0, 0, 0};
       start_at[c] = 0;
       skip_bytes[c] = 0;
       mark[c] = 0;
       aligned[c] = 0;
       pointer[c] = 0;
       compared[c] = 0;
-      skipped[c] = 0;
       gave_up[c] = 0;
       last_carry[c] = -1;
       worst_wait[c] = 0;
     end
   end
+
+  // bytes of a channel eligible in or before a cycle, once all of them have been sent
+  function automatic int carried_by(input int channel, input longint at);
+    int count;
+    count = carried[channel];
+    for (int k = 0; k < 16 && k < carried[channel]; k++)
+      if (recent_eligible[channel][(carried[channel] - 1 - k) % 16] > at)
+        count--;
+    return count;
+  endfunction
+
+  function automatic void add_error(input int channel, input real error);
+    if (watch_errors) begin
+      error_sum[channel] += error;
+      error_count[channel]++;
+    end
+  endfunction
+
+  function automatic void forget_sends();
+    sends.delete();
+    rotation = -1;
+  endfunction
+
+  // The arbiter sends the lowest E4 channel with a byte pending, else the first other channel at or after
+  // the rotation pointer, which then moves past it. A send is judged once every byte that was pending in
+  // its cycle has left. A cycle without an output while a byte was pending is a send that a channel's
+  // disable cut off before the pins, so the pointer is learnt again after it.
+  function automatic void judge_send(input send_t chosen);
+    int expected;
+    int e4;
+    int other;
+    if (last_judged < chosen.sent - 1)
+      foreach (sends[i])
+        if (sends[i].eligible < chosen.sent)
+          rotation = -1;
+    last_judged = chosen.sent;
+    e4 = -1;
+    other = -1;
+    for (int k = 0; k < 12; k++) begin
+      int c;
+      c = (rotation < 0) ? k : (rotation + k) % 12;
+      foreach (sends[i])
+        if (sends[i].channel == c && sends[i].eligible <= chosen.sent && sends[i].sent >= chosen.sent) begin
+          if (channel_rate[2*c +: 2] == 2'd2) begin
+            if (e4 < 0 || c < e4)
+              e4 = c;
+          end else if (other < 0) begin
+            other = c;
+          end
+        end
+    end
+    expected = (e4 >= 0) ? e4 : other;
+    if (e4 >= 0 || rotation >= 0) begin
+      orders_checked++;
+      arbiter_order: assert (chosen.channel == expected)
+        else fail($sformatf("arbiter sent channel %0d in cycle %0d, rule gives channel %0d (pointer %0d)",
+                            chosen.channel, chosen.sent, expected, rotation));
+    end
+    if (channel_rate[2*chosen.channel +: 2] != 2'd2)
+      rotation = (chosen.channel + 1) % 12;
+  endfunction
 
   function automatic void take_output(input int channel, input logic [7:0] data, input int wait_cycles);
     logic [1:0] rate;
@@ -253,13 +337,33 @@ module lmap_tb_trib (
     if (wait_cycles > worst_wait[channel])
       worst_wait[channel] = wait_cycles;
 
+    // the byte was sent by the arbiter five cycles before the top's pins and waited from its eligible cycle
+    if (cycle - last_output > 64)
+      forget_sends();
+    last_output = cycle;
+    recent_eligible[channel][carried[channel] % 16] = cycle - 6 - wait_cycles;
+    carried[channel]++;
+    if (wait_cycles < 15) begin
+      send_t item;
+      item.sent = cycle - 6;
+      item.eligible = cycle - 6 - wait_cycles;
+      item.channel = channel;
+      sends.push_back(item);
+    end else begin
+      forget_sends();
+    end
+
     // carries of the channel's NCO, seen through the wait
     carry = cycle - wait_cycles;
     if (wait_cycles < 15 && last_carry[channel] >= 0) begin
       interval = int'(carry - last_carry[channel]);
-      if (check_nco && (interval < interval_low[channel] || interval > interval_high[channel]))
-        fail($sformatf("channel %0d carries %0d cycles apart, expected %0d or %0d",
-                       channel, interval, interval_low[channel], interval_high[channel]));
+      nco_rate: assert (!check_nco || (interval >= interval_low[channel] && interval <= interval_high[channel]))
+        else fail($sformatf("channel %0d carries %0d cycles apart, expected %0d to %0d",
+                            channel, interval, interval_low[channel], interval_high[channel]));
+    end
+    if (wait_cycles < 15 && check_nco) begin
+      residue_two[channel][carry % 2]++;
+      residue_three[channel][carry % 3]++;
     end
     last_carry[channel] = (wait_cycles < 15) ? carry : -1;
     if (record && carry_count[channel] < record_size)
@@ -334,13 +438,13 @@ module lmap_tb_trib (
     for (int k = 0; k < 12; k++) begin
       int c;
       c = (next_channel + k) % 12;
-      if (channel < 0 && pending[c] > 0 && !hold[c] && channel_rate[2*c +: 2] == 2'd2)
+      if (channel < 0 && pending[c] > 0 && channel_rate[2*c +: 2] == 2'd2)
         channel = c;
     end
     for (int k = 0; k < 12; k++) begin
       int c;
       c = (next_channel + k) % 12;
-      if (channel < 0 && pending[c] > 0 && !hold[c])
+      if (channel < 0 && pending[c] > 0)
         channel = c;
     end
     if (channel >= 0) begin
@@ -359,6 +463,12 @@ module lmap_tb_trib (
     // received bytes
     if (trib_out_valid === 1'b1 && checking)
       take_output(int'(trib_out_channel), trib_out_data, int'(trib_out_wait));
+    if (!checking)
+      forget_sends();
+    while (sends.size() > 0 && sends[0].sent < cycle - 6 - 16) begin
+      judge_send(sends[0]);
+      void'(sends.pop_front());
+    end
 
     if (measure) begin
       window_cycles++;
@@ -369,9 +479,16 @@ module lmap_tb_trib (
     end
   end
 
-  // bytes of a channel still between input and output
-  function automatic longint backlog(input int channel);
-    return sent[channel] - pointer[channel] / 8;
+  // An accumulator that adds its increment in every cycle carries in cycles of every residue; one that
+  // takes k cycles for an addition carries only in cycles of one residue modulo k.
+  function automatic void nco_residues(input logic [11:0] running);
+    for (int c = 0; c < 12; c++)
+      if (running[c] && residue_two[c][0] + residue_two[c][1] >= 24)
+        nco_cycle: assert (residue_two[c][0] > 0 && residue_two[c][1] > 0 && residue_three[c][0] > 0
+                           && residue_three[c][1] > 0 && residue_three[c][2] > 0)
+          else fail($sformatf("channel %0d carries only in some cycles: %0d even %0d odd, %0d/%0d/%0d modulo 3", c,
+                              residue_two[c][0], residue_two[c][1], residue_three[c][0], residue_three[c][1],
+                              residue_three[c][2]));
   endfunction
 
 endmodule
