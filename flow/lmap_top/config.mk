@@ -19,6 +19,7 @@ export LMAP_SDC_FILE = $(SDC_FILE)
 
 # partitions
 export ADDITIONAL_LEFS = $(PART_RESULTS)/lmap_part.lef
+export ADDITIONAL_GDS = $(PART_RESULTS)/6_final.gds
 export ADDITIONAL_LIBS = $(PART_RESULTS)/lmap_part_slow.lib
 export ADDITIONAL_SLOW_LIBS = $(PART_RESULTS)/lmap_part_slow.lib
 export ADDITIONAL_FAST_LIBS = $(PART_RESULTS)/lmap_part_fast.lib
