@@ -1,10 +1,19 @@
 include = "signoff/lmap_top.limits.toml"
 design = "design.json"
 
+# clk and aclk come from one source, aclk at half the rate with coinciding
+# rising edges, and the SDC times them as a synchronous pair
+related_clocks = [["clk", "aclk"]]
+
+# the layout is the ECO stage's (variant eco); -D variant=base reads the
+# routed database that the ECO starts from
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/lmap_top/results/ihp-sg13g2/lmap_top/base/1_2_yosys.v"
-odb = "build/lmap_top/results/ihp-sg13g2/lmap_top/base/6_final.odb"
-gds = "build/lmap_top/results/ihp-sg13g2/lmap_top/base/6_final.gds"
+odb = "build/lmap_top/results/ihp-sg13g2/lmap_top/$variant/6_final.odb"
+gds = "build/lmap_top/results/ihp-sg13g2/lmap_top/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -102,3 +111,62 @@ lib = { slow = "build/lmap_part/results/ihp-sg13g2/lmap_part/base/lmap_part_slow
 # of over 10,000 cells leaves them out as well
 [decks]
 extra_rules = false
+
+# scan flops are swapped in after the floorplan and stitched by location after
+# global placement, as in the partition
+[[inserted]]
+hold = { scan_enable = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers OKAY (00) or SLVERR (10) only, so bit 0 of each response is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_arprot", "axi_awprot", "axi_wdata[8]", "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
+reason = "registers are 32-bit and word aligned, protection is not decoded, and no register holds more than the low byte of a write"
+
+# crossings between the clocks that the SDC does not time together
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_control.u_core_sync.held", "u_reset_control.u_core_sync.meta"]
+modes = ["func", "mbist"]
+reason = "rst_n is asserted asynchronously and released through the two-flop reset synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["aresetn"]
+to = ["u_reset_control.u_axi_sync.held", "u_reset_control.u_axi_sync.meta"]
+modes = ["func", "mbist"]
+reason = "aresetn is asserted asynchronously and released through the two-flop reset synchronizer on aclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.run_request"]
+reason = "the MBIST start request of the TAP (tck) is held until its acknowledge returns and enters clk through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist_sequencer.u_request_sync.data_out"]
+reason = "the request as seen on clk returns to tck through two flops as the acknowledge of the handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist_sequencer.done", "u_mbist_sequencer.pass", "u_mbist_sequencer.fail"]
+reason = "MBIST status bits change once per run and stay stable for thousands of tck periods before Capture-DR reads them through two flops on tck"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "trst_n clears the TAP asynchronously as IEEE 1149.1 allows; TMS is held at 1 while it is released, so the state machine stays in Test-Logic-Reset at any tck phase"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "aresetn"]
+modes = ["capture", "shift"]
+reason = "in scan test the reset synchronizers pass rst_n and aresetn straight through, and the tester holds them steady through each pattern"

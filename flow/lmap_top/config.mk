@@ -81,5 +81,5 @@ export LMAP_CLOCK_BUFFER = sg13g2_buf_16
 export HOLD_SLACK_MARGIN = 0.05
 
 # routing
-export PRE_GLOBAL_ROUTE_TCL = $(LMAP_FLOW)/lmap_top/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(LMAP_FLOW)/lmap_top/pre_grt.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -23,11 +23,13 @@ foreach iterm [$clock_net getITerms] {
   }
 }
 
-# the root stands in the strip at the foot of the vertical channel
+# the root stands in the strip at the foot of the vertical channel, a load of
+# the clk net, so the tree builder balances it as a branch
 set part_width [expr {[[[ord::get_db] findMaster lmap_part] getWidth] / double($dbu)}]
 set root_x [expr {[lindex $::env(LMAP_PARTITION_PLACES) 1] + $part_width + 2.0}]
 set root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(LMAP_CLOCK_BUFFER)] clk_north_root]
 $root setLocation [expr {int($root_x * $dbu)}] [expr {int(($strip_top - 20.0) * $dbu)}]
 $root setPlacementStatus PLACED
+[$root findITerm A] connect $clock_net
 [$root findITerm X] connect $north_net
 utl::info FLW 864 "$moved registers north of the strip moved to clk_north"
