@@ -107,6 +107,9 @@ $(PART_RESULTS)/lmap_part.lef: $(PART_RESULTS)/lmap_part_slow.lib $(PART_RESULTS
 .PHONY: part-abstract
 part-abstract: $(PART_ABSTRACT)
 
+# the ECO stage of the routed partition and its views
+include flow/lmap_part/eco.mk
+
 # slow corner timing and the placement pictures of a stage
 PART_LEFS = $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef \
   $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef \
@@ -142,7 +145,7 @@ check-gp: $(PART_RESULTS)/3_3_place_gp.odb
 	$(PART_FLOW) run RUN_SCRIPT=$(ROOT)/flow/common/check_gp.tcl RUN_LOG_NAME_STEM=check_gp
 
 # top; TOP_PARTITION= keeps the partition's abstract as it stands
-TOP_PARTITION ?= $(PART_ABSTRACT)
+TOP_PARTITION ?= $(PART_ECO_ABSTRACT)
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_SOURCES) $(TOP_SDC) $(TOP_PARTITION)
 	$(TOP_FLOW) clean_synth
@@ -167,7 +170,8 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/common/post_cts.tcl fl
   flow/lmap_top/post_cts.tcl flow/lmap_top/balance_leaves.tcl
 	$(TOP_FLOW) do-cts
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb flow/lmap_top/route_layers.tcl
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb flow/lmap_top/pre_grt.tcl flow/lmap_top/route_layers.tcl \
+  flow/lmap_top/partition_antennas.tcl
 	$(TOP_FLOW) do-route
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
@@ -202,6 +206,9 @@ $(TOP_EARLY)/lmap_top.v: $(TOP_SOURCES) rtl/part/lmap_part.sv flow/lmap_top/netl
 # the project's own sign-off checks
 include checks/checks.mk
 
+# the ECO stage of the routed top
+include flow/lmap_top/eco.mk
+
 # flops of clk or aclk that the other clock samples reset through D
 .PHONY: check-reset-domains
 check-reset-domains: $(TOP_EARLY)/lmap_top.v
@@ -220,7 +227,7 @@ OWN_CHECKS = check-channels check-clock check-flat-timing check-current-density 
 SIGNOFF_JOBS ?= 8
 .PHONY: signoff
 signoff:
-	$(MAKE) part-final part-abstract top-final
+	$(MAKE) part-final part-eco part-eco-abstract top-final top-eco
 	status=0; \
 	signoff run signoff/lmap_part.toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/lmap_top.toml -j $(SIGNOFF_JOBS) || status=1; \

@@ -903,8 +903,18 @@ in Verilator.
    * - ``+test=reset_all``
      - the resets together from a random start state
    * - ``+test=mbist``
-     - a memory BIST run, injected macro faults, the result after a core
-       reset
+     - a memory BIST run through the TAP over all eight macros and the
+       result after a core reset; a failing macro is simulated on the
+       netlist by ``make sim-mbist-netlist``, since the ports cannot plant
+       a fault
    * - ``+test=registers``
      - each register field, access and reset value, and the outcomes where
        requests meet
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 779eb76: the first full pass to GDS and signoff
+of both levels was built from it, and ``rtl/`` has not changed since. After
+the freeze an RTL change needs a reason from a report, a review finding or a
+failing test, named in its commit.

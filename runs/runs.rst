@@ -146,6 +146,56 @@ utilization. A dash marks a figure the stage does not give.
      - -
      - 19,189
      - 54% of the strip rows (planned)
+   * - first tree (tree builder alone)
+     - 779eb76
+     - 4_cts
+     - -0.24
+     - -0.57
+     - -0.32 (fast)
+     - -
+     - -
+     - -
+     - -
+   * - first global route, partition's derating
+     - 779eb76
+     - 5_1_grt
+     - -
+     - -
+     - -
+     - 4,843
+     - -
+     - -
+     - -
+   * - northern branch, aclk balanced, light derating
+     - 719967d
+     - 5_1_grt
+     - +0.06
+     - 0
+     - +0.03
+     - 0
+     - -
+     - 22,256
+     - 61% of the strip rows
+   * - detailed route and final (northern root undriven)
+     - 719967d
+     - 6_final
+     - -0.24
+     - -1.24
+     - -
+     - 0
+     - 0
+     - -
+     - -
+   * - signoff without drc, and drc alone, on that layout
+     - 247a329
+     - signoff
+     - -0.83
+     - -30.1
+     - -0.05 (fast)
+     - -
+     - 0 (KLayout)
+     - -
+     - -
 
 Records of the runs that decided something:
 
@@ -153,3 +203,5 @@ Records of the runs that decided something:
 - ``part_first_pass.rst``: the partition from placement to GDS and its first signoff run.
 - ``top_placement.rst``: the top's placement, the counter update and read paths.
 - ``flow_checks.rst``: the floorplan and global-placement checks, each seen to fail once.
+- ``top_route.rst``: the top's clock tree, global and detailed route and GDS.
+- ``signoff_first_pass.rst``: the first signoff runs of both levels in every mode.

@@ -1,10 +1,15 @@
 include = "signoff/lmap_part.limits.toml"
 design = "designs/lmap_part.json"
 
+# the layout is the ECO stage's (variant eco); -D variant=base reads the
+# routed database that the ECO starts from
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/lmap_part/results/ihp-sg13g2/lmap_part/base/1_2_yosys.v"
-odb = "build/lmap_part/results/ihp-sg13g2/lmap_part/base/6_final.odb"
-gds = "build/lmap_part/results/ihp-sg13g2/lmap_part/base/6_final.gds"
+odb = "build/lmap_part/results/ihp-sg13g2/lmap_part/$variant/6_final.odb"
+gds = "build/lmap_part/results/ihp-sg13g2/lmap_part/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -103,9 +103,9 @@ load_ff = 20
 # the hardened partition, from its own routed run
 [[macro]]
 name = "lmap_part"
-lef = "build/lmap_part/results/ihp-sg13g2/lmap_part/base/lmap_part.lef"
-gds = "build/lmap_part/results/ihp-sg13g2/lmap_part/base/6_final.gds"
-lib = { slow = "build/lmap_part/results/ihp-sg13g2/lmap_part/base/lmap_part_slow.lib", typical = "build/lmap_part/results/ihp-sg13g2/lmap_part/base/lmap_part_typ.lib", fast = "build/lmap_part/results/ihp-sg13g2/lmap_part/base/lmap_part_fast.lib" }
+lef = "build/lmap_part/results/ihp-sg13g2/lmap_part/eco/lmap_part.lef"
+gds = "build/lmap_part/results/ihp-sg13g2/lmap_part/eco/6_final.gds"
+lib = { slow = "build/lmap_part/results/ihp-sg13g2/lmap_part/eco/lmap_part_slow.lib", typical = "build/lmap_part/results/ihp-sg13g2/lmap_part/eco/lmap_part_typ.lib", fast = "build/lmap_part/results/ihp-sg13g2/lmap_part/eco/lmap_part_fast.lib" }
 
 # the kit's extra rules run on one core for most of an hour at this size; a release
 # of over 10,000 cells leaves them out as well

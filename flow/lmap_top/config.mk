@@ -6,7 +6,7 @@ export LMAP_FLOW = $(LMAP_ROOT)/flow
 export LMAP_BUILD ?= $(LMAP_ROOT)/build/lmap_top
 export LMAP_PART_WORK ?= $(LMAP_ROOT)/build/lmap_part
 
-PART_RESULTS = $(LMAP_PART_WORK)/results/ihp-sg13g2/lmap_part/base
+PART_RESULTS = $(LMAP_PART_WORK)/results/ihp-sg13g2/lmap_part/eco
 
 # sources; lmap_part is read from its abstract
 export SYNTH_HDL_FRONTEND = slang

@@ -1,0 +1,174 @@
+set ::eco_cells {}
+
+proc eco_object {name} {
+  set port [get_ports -quiet $name]
+  if {$port ne ""} {
+    return $port
+  }
+  return [get_pins $name]
+}
+
+proc eco_slack {side corner name} {
+  set ends [find_timing_paths -path_delay $side -corner $corner -to [eco_object $name]]
+  if {$ends eq ""} {
+    return 1e3
+  }
+  return [get_property [lindex $ends 0] slack]
+}
+
+proc eco_worst_hold {name} {
+  set worst 1e3
+  foreach corner $::eco_corners {
+    set worst [expr {min($worst, [eco_slack min $corner $name])}]
+  }
+  return $worst
+}
+
+# the net that feeds an endpoint, which is a load pin or an output port
+proc eco_net {name} {
+  if {[get_ports -quiet $name] ne ""} {
+    return [get_full_name [get_nets $name]]
+  }
+  return [get_full_name [get_nets -of_objects [get_pins $name]]]
+}
+
+# A new master drops the parasitics of the instance's nets, so they are estimated again.
+proc eco_resize {inst cell} {
+  replace_cell [get_cells $inst] $cell
+  foreach pin [get_pins -of_objects [get_cells $inst]] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      est::estimate_parasitic_net $net
+    }
+  }
+  if {$inst ni $::eco_cells} {
+    lappend ::eco_cells $inst
+  }
+}
+
+proc eco_insert {cell net loads name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set x 0
+  set y 0
+  foreach load $loads {
+    if {[get_ports -quiet $load] ne ""} {
+      set box [[lindex [[$block findBTerm $load] getBPins] 0] getBBox]
+      lassign [list [$box xCenter] [$box yCenter]] px py
+    } else {
+      set pin [get_pins $load]
+      set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
+      lassign [$iterm getAvgXY] found px py
+    }
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+  }
+  set location [list [expr {$x / [llength $loads] / double($dbu)}] [expr {$y / [llength $loads] / double($dbu)}]]
+  set pins [lmap load $loads { if {[get_ports -quiet $load] ne ""} continue; set load }]
+  set arguments [list -buffer_cell $cell -net [get_nets $net] -location $location \
+    -buffer_name $name -net_name ${name}_net]
+  if {[llength $pins]} {
+    lappend arguments -load_pins [get_pins $pins]
+  }
+  set inst [get_full_name [insert_buffer {*}$arguments]]
+  lappend ::eco_cells $inst
+  return $inst
+}
+
+# slew at the stores' pins at the slow corner
+set bist_enable [eco_net u_map_store.u_macro/A_BIST_EN]
+eco_insert sg13g2_buf_4 $bist_enable \
+  {u_map_store.u_macro/A_BIST_EN u_map_store.u_macro/B_BIST_EN} eco_slew
+foreach pin {u_demap_store.u_macro/A_MEN u_demap_store.u_macro/B_MEN} {
+  set net [eco_net $pin]
+  set loads [lmap load [get_pins -of_objects [get_nets $net] -filter "direction==input"] { get_full_name $load }]
+  eco_insert sg13g2_dlygate4sd1_1 $net $loads eco_slew
+}
+set driver [get_cells -of_objects [get_pins -of_objects [get_nets [eco_net u_demap_store.u_macro/B_BIST_ADDR[5]]] -filter "direction==output"]]
+eco_resize [get_full_name $driver] sg13g2_buf_4
+
+# recovery from rst_n at the slow corner
+# The flow's hold repair left full-size delay cells on the reset branches that
+# bind recovery, so they are made the smallest size and the removal checks
+# behind them are mended below.
+foreach name {hold8501 hold8495 hold9333} {
+  eco_resize $name sg13g2_dlygate4sd1_1
+}
+
+# hold, removal and output hold
+# Each endpoint under the margin gets a delay cell ahead of it, shared by every
+# endpoint of the same net, and the cell is chosen by the fast corner's need.
+# A cell that takes a load's setup or recovery at the slow corner under the
+# guard is made one size smaller, and an endpoint that cannot meet both is left.
+set ::hold_margin 0.05
+set ::setup_guard 0.1
+set ::delays {sg13g2_dlygate4sd1_1 0.07 sg13g2_dlygate4sd2_1 0.10 sg13g2_dlygate4sd3_1 0.21}
+set ::slow_cost {sg13g2_dlygate4sd1_1 0.25 sg13g2_dlygate4sd2_1 0.36 sg13g2_dlygate4sd3_1 0.68}
+
+proc eco_repair_hold {} {
+  set ::eco_skipped {}
+  set count 0
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set endpoints {}
+    foreach corner $::eco_corners {
+      foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $::hold_margin \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+        set name [get_full_name [get_property $path endpoint]]
+        if {$name ni $endpoints && $name ni $::eco_skipped} {
+          lappend endpoints $name
+        }
+      }
+    }
+    if {![llength $endpoints]} {
+      break
+    }
+
+    set groups {}
+    foreach name $endpoints {
+      dict lappend groups [eco_net $name] $name
+    }
+    utl::info FLW 850 "hold pass $pass: [llength $endpoints] endpoints on [dict size $groups] nets"
+
+    dict for {net loads} $groups {
+      set need 0
+      set room 1e3
+      foreach load $loads {
+        set need [expr {max($need, $::hold_margin - [eco_worst_hold $load])}]
+        set room [expr {min($room, [eco_slack max slow $load] - $::setup_guard)}]
+      }
+      set choice ""
+      foreach {cell delay} $::delays {
+        if {[dict get $::slow_cost $cell] > $room} {
+          break
+        }
+        set choice $cell
+        if {$delay >= $need} {
+          break
+        }
+      }
+      if {$choice eq ""} {
+        utl::warn FLW 851 "no delay fits ahead of $loads: hold needs [format %.3f $need] ns, setup leaves [format %.3f [expr {$room + $::setup_guard}]] ns"
+        lappend ::eco_skipped {*}$loads
+        continue
+      }
+
+      set inst [eco_insert $choice $net $loads eco_hold]
+      incr count
+      set sizes [dict keys $::delays]
+      set index [lsearch $sizes $choice]
+      while {$index > 0} {
+        set worst 1e3
+        foreach load $loads {
+          set worst [expr {min($worst, [eco_slack max slow $load])}]
+        }
+        if {$worst >= $::setup_guard} {
+          break
+        }
+        incr index -1
+        eco_resize $inst [lindex $sizes $index]
+      }
+    }
+  }
+  utl::info FLW 852 "$count delay cells inserted, [llength $::eco_skipped] endpoints left: $::eco_skipped"
+}
+eco_repair_hold
