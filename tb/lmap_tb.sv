@@ -37,9 +37,9 @@ module lmap_tb;
   end
 
   // ports
-  logic        rst_n = 1'b0;
-  logic        aresetn = 1'b0;
-  logic        trst_n = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        aresetn = 1'b1;
+  logic        trst_n = 1'b1;
   logic [31:0] sdh_in_data;
   logic [3:0]  sdh_in_valid;
   logic [3:0]  sdh_in_payload;
@@ -719,7 +719,11 @@ module lmap_tb;
         ppm[k][c] = ((12 * k + c) % 2 == 0) ? magnitude : -magnitude;
   endfunction
 
+  // The resets fall shortly after time 0, as at power-up, so that their
+  // asynchronous clears act on whatever state a netlist's flops start in; a
+  // reset that is low from the start gives no edge.
   task automatic power_on();
+    #0.5;
     rst_n = 1'b0;
     aresetn = 1'b0;
     trst_n = 1'b0;
