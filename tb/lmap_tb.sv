@@ -727,6 +727,14 @@ module lmap_tb;
     rst_n = 1'b0;
     aresetn = 1'b0;
     trst_n = 1'b0;
+
+    // From a random start the core reset's own registers may already be low,
+    // and the flops that they clear then see no edge. A short release lets
+    // them rise, and the second assertion clears everything behind them.
+    repeat (4) @(posedge clk);
+    rst_n = 1'b1;
+    repeat (8) @(posedge clk);
+    rst_n = 1'b0;
     repeat (16) @(posedge clk);
     judging = 1'b1;
     trib_checking = '1;
