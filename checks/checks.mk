@@ -3,7 +3,7 @@ checks_default_goal := $(.DEFAULT_GOAL)
 
 CHECKS_BUILD ?= build/checks
 CHECKS_PART_RESULTS ?= build/lmap_part/results/ihp-sg13g2/lmap_part/eco
-CHECKS_TOP_RESULTS ?= build/lmap_top/results/ihp-sg13g2/lmap_top/base
+CHECKS_TOP_RESULTS ?= build/lmap_top/results/ihp-sg13g2/lmap_top/eco
 CHECKS_PART_SIGNOFF ?= build/signoff/lmap_part
 CHECKS_TOP_SIGNOFF ?= build/signoff/lmap_top
 CHECKS_PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2

@@ -102,6 +102,16 @@ utilization. A dash marks a figure the stage does not give.
      - 0 (KLayout, extra rules on)
      - 23,950
      - 52.8%
+   * - ECO on signoff's parasitics, signoff
+     - 4942c7c
+     - signoff
+     - +0.063
+     - 0
+     - -0.072 (fast, bist_pass_in)
+     - -
+     - 0 (KLayout)
+     - 24,112
+     - 53.0%
 
 .. list-table:: Top ``lmap_top``
    :header-rows: 1
@@ -196,6 +206,26 @@ utilization. A dash marks a figure the stage does not give.
      - 0 (KLayout)
      - -
      - -
+   * - second route (northern root driven, diodes at the partition pins)
+     - 9c34aa5
+     - 6_final
+     - -0.42
+     - -0.85
+     - -
+     - 0
+     - 0
+     - -
+     - -
+   * - ECO on signoff's parasitics, signoff
+     - 4942c7c
+     - signoff
+     - -0.075
+     - -0.20
+     - +0.047
+     - -
+     - 0 (KLayout)
+     - 23,304
+     - -
 
 Records of the runs that decided something:
 
@@ -204,4 +234,5 @@ Records of the runs that decided something:
 - ``top_placement.rst``: the top's placement, the counter update and read paths.
 - ``flow_checks.rst``: the floorplan and global-placement checks, each seen to fail once.
 - ``top_route.rst``: the top's clock tree, global and detailed route and GDS.
-- ``signoff_first_pass.rst``: the first signoff runs of both levels in every mode.
+- ``part_eco.rst``: the partition's ECO stage and its signoff figures.
+- ``signoff_first_pass.rst``: the first signoff runs of both levels in every mode, and the own checks.

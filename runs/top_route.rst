@@ -125,3 +125,33 @@ figures are in runs/signoff_first_pass.rst.
 .. image:: pictures/lmap_top_route.png
 
 .. image:: pictures/lmap_top_clocks.png
+
+Second route and ECO
+--------------------
+
+The first signoff run of that layout found the root of the northern branch
+undriven, so the 111 northern port registers had no clock
+(runs/signoff_first_pass.rst). With the root on the clk net and 458 diodes
+placed at the partition pins before global routing, the top was routed again
+from the tree: global route without overflow in 1 minute 11 s, detailed route
+in 48 minutes to no violations, and two antenna rounds to none. The flow's
+final report read -0.42 ns of setup.
+
+Signoff extracts the slow corner with maximum RC, and on its parasitics the
+routed top read -0.971 ns of setup and -0.066 ns of hold (``make top-eco``,
+``flow/lmap_top/eco.tcl``). The counter read path from
+``u_counters.sample_index`` into ``group_count`` binds: one register fans out
+to 96 compares spread over the strip. The ECO stage repaired on those
+parasitics with 0.1 ns of setup margin and 0.05 ns of hold margin::
+
+    [INFO FLW-0880] before slow: worst setup -0.971 ns, worst hold -0.066 ns
+    [INFO FLW-0880] repaired slow: worst setup 0.117 ns, worst hold 0.131 ns
+    [INFO FLW-0880] repaired fast: worst setup 2.058 ns, worst hold 0.050 ns
+    [INFO FLW-0881] 225 cells added or resized, 458 nets rerouted
+
+The touched nets were routed again to no violations and no antenna
+violation, and the flow's report on the ECO database reads 0 ns WNS and TNS.
+
+The top's place and route used the partition's base views; its ECO and
+signoff use the views of the partition's ECO, which keep the same outline
+and pins. ``make`` rebuilds the top from synthesis on the ECO views.

@@ -10,53 +10,75 @@ hardened partitions (`lmap_part`, one per STM-4 slot, each with two
 AXI4-Lite register file with 96 justification counters, the configuration
 distributor, an IEEE 1149.1 TAP and the memory BIST sequencer).
 
-![Routed partition](runs/pictures/lmap_part_route_small.png)
+![Routed top](runs/pictures/lmap_top_route_small.png)
 
-The design is **not signed off**. Figures below come from the runs named
-in `runs/runs.rst`, on the commit given in its first table.
+The design is **not signed off**. Both levels are routed to GDS and have
+been through `signoff run` with every check in all four modes. The partition
+ends `SIGNOFF OPEN` (27 checks pass, two open) and the top `SIGNOFF FAIL`.
+The figures below come from the runs named in `runs/runs.rst` and
+`runs/signoff_first_pass.rst`, on the layouts built from commit 4942c7c (the
+ECO stages) with the RTL frozen at 779eb76.
 
 ## Targets and results
 
 | target (specification) | required | measured | run |
 |---|---|---|---|
-| core clock at slow (1.08 V, 125 C), setup | slack >= 0 at 7.518 ns | partition -0.029 ns (recovery of 14 endpoints); top +0.46 ns placed | partition signoff on f0d1fe7; top flow 3_place on 779eb76 |
-| hold at slow and fast | slack >= 0 | partition -0.050 ns slow, -0.187 ns fast; top +0.10 ns placed | as above |
-| AXI clock 66.5 MHz, TCK 10 MHz, scan shift 25 MHz | slack >= 0 | partition shift and capture +26.4 ns setup; top placed with all three clocks at +0.46 ns | as above |
-| port budgets: SDH 3.0 ns, tributary 4.1 ns, AXI4-Lite 7.5 ns | in every functional mode | SDC checked by signoff's sdc, constrained and exceptions at both levels (early) | `signoff --early`, CI |
-| clock insertion delay, skew | <= 4.6 ns, <= 0.8 ns across levels | partition alone 1.66 ns, 0.15 ns; across levels not measured (top tree not built) | partition signoff on f0d1fe7 |
-| partition utilization | 52% | 52.8% routed | partition 6_final on 779eb76 |
-| channels between partitions | <= 30 um | 26.46 um horizontal, 29.76 um vertical (floorplan) | `scripts/floorplan.py` on 779eb76 |
-| static IR drop at 1.25 x peak | <= 2% (partition share 0.5% at 1.0 x) | partition 0.044% at 47.34 mW; top not run | partition signoff on f0d1fe7 |
-| straps and vias | < 70% of DC limits at 1.25 x | partition worst 28.4% of the 70% bound (Metal1 pin) | `make check-current-density` on the f0d1fe7 signoff files |
-| tributary throughput | >= 50.4% each way | 50.454% in, 50.514% out | `+test=workload` on the RTL |
-| SDH lane throughput | >= 58.4% each way | 58.466% in, 58.466% out | `+test=workload` on the RTL |
-| placed instances | about 17,000 a partition, 13,000 top | 23,976 a partition (FILTER_ENGINES 1), 19,189 top | partition 6_final, top 3_place |
+| core clock at slow (1.08 V, 125 C), setup | slack >= 0 at 7.518 ns | partition +0.063 ns; top -0.075 ns (4 endpoints of the counter read path); flat -0.289 ns | signoff of each level; `make check-flat-timing` |
+| hold at every corner | slack >= 0 | partition -0.072 ns at `bist_pass_in` (fast); top +0.047 ns; flat -0.003 ns | as above |
+| AXI 66.5 MHz, TCK 10 MHz, scan shift 25 MHz | slack >= 0 | met in every mode at both levels | signoff slack |
+| port budgets: SDH 3.0 ns, tributary 4.1 ns, AXI4-Lite 7.5 ns | in every functional mode | signoff's sdc, constrained and exceptions pass at both levels | signoff |
+| clock insertion delay, skew | <= 4.6 ns, <= 0.8 ns across levels | 4.479 ns, 0.963 ns (the partitions' pins differ by 0.53 ns after routing) | `make check-clock` |
+| partition utilization | 52% | 53.0% | partition signoff goals |
+| channels between partitions | <= 30 um | 26.46 um horizontal, 29.76 um vertical | `make check-channels` |
+| static IR drop | partition 0.5%, top 1.1% at the workload | partition 0.044%; top 7.40% VSS, 1.82% VDD with the ten taps as sources and 47.11 mW a partition | partition signoff; top `--only power,ir` on the signed-off layout |
+| straps and vias | < 70% of DC limits at 1.25 x | top 0.582, partition 0.283 of the bound (top run fed over its pins, without the partitions' power) | `make check-current-density` |
+| TopMetal2 spacing TM2.bR | 5 um beside wide lines | passes (3,685 shapes) | `make check-tm2-spacing` on the top's GDS |
+| DRC, LVS, antennas | clean | partition clean; top drc and antenna clean, lvs stopped on the partition's report (see open items) | signoff |
+| tributary throughput | >= 50.4% each way | 50.454% in, 50.514% out | `+test=workload` |
+| SDH lane throughput | >= 58.4% each way | 58.466% in, 58.466% out | `+test=workload` |
+| power at the workload | reported | partition 47.11 mW; top logic 25.58 mW, 214 mW with the partitions | signoff power |
+| placed instances | about 17,000 a partition, 13,000 top | 24,112 a partition (FILTER_ENGINES 1), 23,304 top | the ECO databases |
 
 ## Status
 
 Closed: the specification (`doc/`), the reference model, the RTL at full
-size, the testbench, the constraints of both levels in all four modes,
-synthesis with FILTER_ENGINES set from the count, the floorplans, grids,
-scan insertion and placement of both levels within 5% of the period, CI
-(lock, design, bench and mutants at both levels, both early checks, the
-partition to global placement with its flow checks and the floorplan
-check). All twelve testbench runs pass on the RTL at both levels. The partition has
-also been routed and streamed to GDS and run through the whole sign-off
-once: DRC (KLayout, extra rules on), LVS, IR, power, equivalence and the
-layout checks pass there.
+size (frozen at 779eb76), the testbench (all twelve runs pass at both
+levels, 99.8% of lines and 99.1% of branches covered, gate-level runs pass
+on both levels' netlists), the constraints of both levels in all four modes,
+synthesis with FILTER_ENGINES set from the count, floorplans and grids, scan
+insertion, clock trees, routing, the ECO stage and GDS of both levels, and
+the project's own checks: channels, TM2.bR, current density, the four-state,
+scan-shift and memory BIST simulations of the final netlists (the BIST
+ones with a failing macro and a fault common to all four partitions), and
+reset domains. CI runs
+lock, design, bench, coverage and mutants at both levels, the partition to
+global placement with its flow checks, both early checks and the floorplan
+and reset-domain checks.
 
-Open, each with its figure in `signoff/pending`: the partition's last
-timing misses (recovery, hold at the fast corner, output hold at
-`bist_pass_out`) and one BIST pin's slew, to be fixed by an ECO stage;
-mutants (21 and 22 of 30 caught at the two levels, against 26), coverage
-and gate-level simulation; the top's clock tree (-3.42 ns setup, -4.41 ns
-hold after the tree), its routing (the first global route ended with 4,843
-overflows) and sign-off; flat timing and the clock budget across levels; the top's IR and
-current density; the TopMetal2 spacing check of the project's own; the
-memory BIST simulation on the final top netlist. `make check-reset-domains`
-covers the second review's reset case. Figures above name their
-run; the newest of them come from commit 37f92d4. A clean checkout of
-commit 80d2c5c passed `.ci/run` (10 passed, 0 failed, 23 minutes).
+Open, each with its figure in `signoff/pending`:
+
+- Top timing: -0.075 ns setup on the counter read path, electrical misses
+  (slew at 4 pins, capacitance at 16 drivers, tck's root driving 16), one
+  clock pin at 176.5 ps of slew at the typical corner. A second ECO round on
+  the routed wires is the next step.
+- Clock balance across the levels: the partitions' pins differ by 0.53 ns
+  after routing, so the skew across levels is 0.963 ns, and flat timing
+  misses by -0.289 ns.
+- Top IR drop with the ten taps as sources: VSS 7.40%, VDD 1.82%. The grid
+  between the taps and the rows of the horizontal channel and the west
+  margin needs widening, and current density has to be checked again on
+  that analysis.
+- Partition hold at `bist_pass_in` (-0.072 ns), whose input budget counts
+  twice the hold that the driving partition's output budget already gives.
+- Mutants: 25 of 30 caught at both levels against 26 (the control draws
+  pass); the survivors are listed with their reasons.
+- The top's lvs and levels checks: the partition's own run does not pass
+  (it is OPEN), and the top's run read its report while it was being redone.
+- The ramp run does not yet compare the speed of the phase ramp with the
+  model's loop, and the MBIST run cannot plant a macro fault from the ports.
+
+The specification's weaknesses found by reasoning are listed in
+`doc/design_review.rst` and `signoff/pending`.
 
 ## Layout of the repository
 
@@ -84,10 +106,12 @@ PDK is read from `$PDK_ROOT/ihp-sg13g2`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, model tests, design and bench at both levels, the partition to global placement, both early checks and the floorplan check (`.ci/run` calls it) |
+| `make ci` | the test command: lock, model tests, design, bench, coverage and mutants at both levels, the partition to global placement, both early checks, the floorplan and reset-domain checks (`.ci/run` calls it) |
 | `make part-synth` ... `make part-final` | the partition flow by stage, each restarting from the saved database |
 | `make top-synth` ... `make top-final` | the same for the top |
+| `make part-eco`, `make part-eco-abstract`, `make top-eco` | the ECO stages on signoff's extraction of the routed databases, and the partition's views |
 | `make check-floorplan` | holds the placed partition and the flow settings to the floorplan and scan targets |
+| `make check-channels`, `check-clock`, `check-flat-timing`, `check-current-density`, `check-tm2-spacing`, `sim-four-state`, `sim-four-state-netlist`, `sim-scan-shift`, `sim-mbist-netlist` | the project's own sign-off checks on the final layouts |
 | `make check-gp`, `make check-reset-domains` | the flow check at global placement, and the reset-domain check of the top's netlist |
 | `make signoff` | rebuilds every level to GDS and runs `signoff` and the project's own checks |
 
