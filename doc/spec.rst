@@ -301,11 +301,52 @@ south-west corner, next to the chip's clock pad and divider.
    south edge: clocks and resets at the SW corner, AXI, JTAG, test,
    2 VDD and 2 VSS taps
 
-All sizes below are derived from instance estimates and Liberty and LEF
-figures of the kit. They are estimates, to be replaced by the figures of the
-first synthesis and placement runs of the full RTL.
+The outline is frozen at the figures below. They were derived from the
+instance estimates of the plan (further down this section) and then set from
+the first full synthesis and routed runs of each level. ``scripts/floorplan.py``
+writes them into the flow, prints the derivation from the current synthesis
+beside them, and stops the flow when the frozen outline no longer gives the
+partition 52% +- 1.5% routed, or the strip 55% +- 5%.
 
-.. list-table:: Main sizes (estimates)
+.. list-table:: Main sizes (frozen)
+   :header-rows: 1
+
+   * - item
+     - size
+   * - partition die
+     - 1,450.56 x 831.60 um (1,206,286 um2, goal at most 1,230,000 um2)
+   * - partition core
+     - 1,445.76 x 824.04 um (3,012 sites by 218 rows), 2.40 um and 3.78 um margins
+   * - south strip
+     - 325.08 um (86 rows)
+   * - vertical channel, horizontal channel
+     - 29.76 um, 26.46 um (seven rows)
+   * - west and east margins, north margin
+     - 30.24 um, 34.02 um
+   * - top die
+     - 2,991.36 x 2,048.76 um (6,128,490 um2, goal at most 6,250,000 um2)
+   * - top core
+     - 2,986.56 x 2,041.20 um, 2.40 um and 3.78 um margins
+   * - partition origins
+     - ``u_part0`` (30.24, 325.08), ``u_part1`` (1,510.56, 325.08),
+       ``u_part2`` (30.24, 1,183.14), ``u_part3`` (1,510.56, 1,183.14), all R0
+
+The partition's width is two stores side by side with a 40 um channel
+between them (2 x 702.83 + 40 = 1,445.66 um, 1,445.76 um in whole sites).
+Its height is the core area for 52% routed divided by that width. The
+synthesis of the frozen RTL (19,107 cells, 309,711 um2 without ABC's
+buffers), scan (+53,126 um2) and the growth measured on the routed run
+(19.3%) give 1,202,772 um2, so 218 rows hold it at 52.5% routed. The top's
+width is three 30 um margins and channels and two partitions, rounded to
+whole sites. The strip is set by the formula of the south strip below with
+the top's measured growth (35%), and the height is the strip, two
+partitions, the 30 um channel and the 30 um north margin, rounded up to whole
+rows. The horizontal channel is the 30 um cut down to whole rows.
+
+The estimates of the plan, kept below for their derivation, gave a taller
+partition. The routed figures replaced them.
+
+.. list-table:: Main sizes (plan estimates)
    :header-rows: 1
 
    * - item

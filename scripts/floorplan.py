@@ -11,6 +11,7 @@ ROW_HEIGHT = 3.78
 
 # plan figures
 PART_UTILIZATION = 0.52
+PART_UTILIZATION_BAND = 0.015
 TOP_STRIP_UTILIZATION = 0.55
 GROWTH_PLANNED = (0.15, 0.20)
 STORE_CHANNEL = 40.0
@@ -20,6 +21,12 @@ TOP_MARGIN = 30.0
 TOP_CHANNEL = 30.0
 TOP_CORE_MARGIN_X = 5 * SITE_WIDTH
 TOP_CORE_MARGIN_Y = ROW_HEIGHT
+
+# frozen outlines; the census below only has to confirm them
+PART_DIE = (1450.56, 831.60)
+TOP_DIE = (2991.36, 2048.76)
+TOP_STRIP = 325.08
+TOP_STRIP_BAND = 0.05
 
 SCAN_TWINS = {
     "sg13g2_dfrbp_1": "sg13g2_sdfrbp_1",
@@ -131,11 +138,13 @@ def partition(args):
 
     store_width = max(width for width, _ in count["macros"].values())
     store_height = max(height for _, height in count["macros"].values())
-    width = round_up(2 * store_width + STORE_CHANNEL, SITE_WIDTH)
-    height = round_up(max(core_area / width, store_height + 10 * ROW_HEIGHT), ROW_HEIGHT)
+    plan_width = round_up(2 * store_width + STORE_CHANNEL, SITE_WIDTH)
+    plan_height = round_up(max(core_area / plan_width, store_height + 10 * ROW_HEIGHT), ROW_HEIGHT)
 
+    width = PART_DIE[0] - 2 * PART_MARGIN_X
+    height = PART_DIE[1] - 2 * PART_MARGIN_Y
     core = (PART_MARGIN_X, PART_MARGIN_Y, PART_MARGIN_X + width, PART_MARGIN_Y + height)
-    die = (0.0, 0.0, width + 2 * PART_MARGIN_X, height + 2 * PART_MARGIN_Y)
+    die = (0.0, 0.0, PART_DIE[0], PART_DIE[1])
     routed_utilization = (routed_cells + count["macro_area"]) / (width * height)
     placed_utilization = (scan_cells + count["macro_area"]) / (width * height)
 
@@ -149,13 +158,18 @@ def partition(args):
         % (100 * growth, routed_cells - scan_cells, growth_source),
         "  stores                     %8d  %10.0f um2" % (len(count["macros"]), count["macro_area"]),
         "  core for %.0f%% when routed            %10.0f um2" % (100 * PART_UTILIZATION, core_area),
-        "  width: 2 x %.2f store + %.0f channel  %10.2f um" % (store_width, STORE_CHANNEL, width),
-        "  height: area / width, whole rows     %10.2f um (%d rows)" % (height, round(height / ROW_HEIGHT)),
-        "  core %.2f x %.2f um, die %.2f x %.2f um" % (width, height, die[2], die[3]),
-        "  utilization: %.1f%% placed, %.1f%% routed"
-        % (100 * placed_utilization, 100 * routed_utilization),
+        "  width: 2 x %.2f store + %.0f channel  %10.2f um" % (store_width, STORE_CHANNEL, plan_width),
+        "  height: area / width, whole rows     %10.2f um (%d rows)" % (plan_height, round(plan_height / ROW_HEIGHT)),
+        "  frozen core %.2f x %.2f um (%d rows), die %.2f x %.2f um"
+        % (width, height, round(height / ROW_HEIGHT), die[2], die[3]),
+        "  utilization of the frozen core: %.1f%% placed, %.1f%% routed (%.1f%% +- %.1f%%)"
+        % (100 * placed_utilization, 100 * routed_utilization, 100 * PART_UTILIZATION,
+           100 * PART_UTILIZATION_BAND),
     ]
     print("\n".join(lines))
+    if abs(routed_utilization - PART_UTILIZATION) > PART_UTILIZATION_BAND + 1e-9:
+        sys.exit("floorplan: the frozen partition outline gives %.1f%% routed, outside %.1f%% +- %.1f%%"
+                 % (100 * routed_utilization, 100 * PART_UTILIZATION, 100 * PART_UTILIZATION_BAND))
 
     record = {
         "level": "lmap_part",
@@ -190,12 +204,21 @@ def top(args):
         growth_source = "planned"
     routed_cells = scan_cells * (1 + growth)
 
+    if abs(part_width - PART_DIE[0]) > 1e-3 or abs(part_height - PART_DIE[1]) > 1e-3:
+        sys.exit("floorplan: partition outline %.2f x %.2f um is not the frozen %.2f x %.2f um"
+                 % (part_width, part_height, PART_DIE[0], PART_DIE[1]))
+
     # the partitions sit on the row grid of the top, so their tracks line up
-    width = round_up(3 * TOP_MARGIN + 2 * part_width, SITE_WIDTH)
+    width, height = TOP_DIE
+    strip = TOP_STRIP
     core_width = width - 2 * TOP_CORE_MARGIN_X
-    strip_rows = routed_cells / TOP_STRIP_UTILIZATION / core_width
-    strip = round_up(max(strip_rows, 10 * ROW_HEIGHT) + TOP_CORE_MARGIN_Y, ROW_HEIGHT)
-    height = round_up(strip + 2 * part_height + TOP_CHANNEL + TOP_MARGIN, ROW_HEIGHT)
+    plan_strip = round_up(max(routed_cells / TOP_STRIP_UTILIZATION / core_width, 10 * ROW_HEIGHT)
+                          + TOP_CORE_MARGIN_Y, ROW_HEIGHT)
+    plan_height = round_up(strip + 2 * part_height + TOP_CHANNEL + TOP_MARGIN, ROW_HEIGHT)
+    plan_width = round_up(3 * TOP_MARGIN + 2 * part_width, SITE_WIDTH)
+    if abs(plan_width - width) > 1e-3 or abs(plan_height - height) > 1e-3:
+        sys.exit("floorplan: frozen top die %.2f x %.2f um does not hold the frozen strip and partitions (%.2f x %.2f)"
+                 % (width, height, plan_width, plan_height))
 
     die = (0.0, 0.0, width, height)
     core = (TOP_CORE_MARGIN_X, TOP_CORE_MARGIN_Y, width - TOP_CORE_MARGIN_X, height - TOP_CORE_MARGIN_Y)
@@ -220,11 +243,16 @@ def top(args):
         "  tree and repairs           %7.1f%%  %+10.0f um2 (%s)"
         % (100 * growth, routed_cells - scan_cells, growth_source),
         "  width: 3 x %.0f + 2 x %.2f            %10.2f um" % (TOP_MARGIN, part_width, width),
-        "  strip: area / %.0f%% / %.2f row width %10.2f um" % (100 * TOP_STRIP_UTILIZATION, core_width, strip),
+        "  strip: area / %.0f%% / %.2f row width %10.2f um (frozen at %.2f)"
+        % (100 * TOP_STRIP_UTILIZATION, core_width, plan_strip, strip),
         "  height: strip + 2 partitions + %.0f + %.0f %8.2f um" % (TOP_CHANNEL, TOP_MARGIN, height),
-        "  strip rows at %.1f%% when routed" % (100 * strip_utilization),
+        "  strip rows at %.1f%% when routed (%.0f%% +- %.0f%%)"
+        % (100 * strip_utilization, 100 * TOP_STRIP_UTILIZATION, 100 * TOP_STRIP_BAND),
     ] + ["  %s at (%.2f %.2f) R0" % (name, x, y) for name, (x, y) in places.items()]
     print("\n".join(lines))
+    if abs(strip_utilization - TOP_STRIP_UTILIZATION) > TOP_STRIP_BAND + 1e-9:
+        sys.exit("floorplan: the frozen strip gives %.1f%% routed, outside %.0f%% +- %.0f%%"
+                 % (100 * strip_utilization, 100 * TOP_STRIP_UTILIZATION, 100 * TOP_STRIP_BAND))
 
     make = {"LMAP_PARTITION_PLACES": " ".join(
         "%s %.3f %.3f" % (name, x, y) for name, (x, y) in places.items())}

@@ -71,3 +71,7 @@ min = 58.4
 [[goal]]
 figure = "bench_sdh_out_pct"
 min = 58.4
+
+[[goal]]
+figure = "die_area_um2"
+max = 6250000

@@ -34,7 +34,7 @@ rebuilt and ECO'd at 96cc751, with the RTL frozen at 779eb76.
 | channels between partitions | <= 30 um | 26.46 um horizontal, 29.76 um vertical | `make check-channels` |
 | static IR drop | partition 0.5%, top 1.1% at the workload | partition 0.044%; top 0.87% on VSS (10.4 mV) and 0.74% on VDD with the ten taps as sources and 47.11 mW a partition | signoff ir at each level |
 | straps and vias | < 70% of DC limits at 1.25 x | top 0.637, partition 0.283 of the bound, on the tap-fed analysis | `make check-current-density` |
-| TopMetal2 spacing passes (3,713 shapes).bR | 5 um beside wide lines | passes (3,713 shapes) | `make check-tm2-spacing` on the top's GDS |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | passes (3,713 shapes) | `make check-tm2-spacing` on the top's GDS |
 | DRC, LVS, antennas | clean | partition clean; top drc, lvs and antennas clean | signoff |
 | tributary throughput | >= 50.4% each way | 50.454% in, 50.514% out | `+test=workload` |
 | SDH lane throughput | >= 58.4% each way | 58.466% in, 58.466% out | `+test=workload` |
@@ -91,7 +91,7 @@ The specification's weaknesses found by reasoning are listed in
 | `model/` | the Python reference model and its tests; `model/make_cases.py` writes `tests/cases/` |
 | `constraints/` | SDC by level and mode (func, mbist, shift, capture) and the flow's SDC |
 | `flow/`, `scripts/` | OpenROAD-flow-scripts configuration and Tcl hooks, floorplan generation and the floorplan check |
-| `checks/` | the project's own sign-off scripts (flat timing, clock tree, current density, passes (3,713 shapes).bR, scan shift, four-state and BIST netlist simulations, mutant survivor equivalence) |
+| `checks/` | the project's own sign-off scripts (flat timing, clock tree, current density, TopMetal2 spacing (TM2.bR), scan shift, four-state and BIST netlist simulations, mutant survivor equivalence) |
 | `signoff/` | signoff configurations, the locked limits and the pending list |
 | `doc/` | specification (`spec.rst`), interface, framing, desynchronizer, design review and integration notes |
 | `runs/` | the run table, records of the runs that decided something, pictures |
