@@ -38,6 +38,7 @@ step part-early signoff run signoff/lmap_part.toml --early build/lmap_part/resul
 step top-netlist make top-early-netlist
 step top-early signoff run signoff/lmap_top.toml --early build/lmap_top_early/lmap_top.v -j "$jobs" --out build/ci/signoff_top_early
 step floorplan make check-floorplan
+step mbist make sim-mbist
 step reset-domains make check-reset-domains
 
 echo

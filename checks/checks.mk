@@ -67,7 +67,7 @@ checks_run = $(1) > $(2) 2>&1; status=$$?; grep -v "sorry: ifnone" $(2) | tail -
     grep -q "^$(3): FAIL" $(2) || echo "$(3): FAIL no PASS line (exit $$status), see $(2)"; exit 1; fi
 
 .PHONY: check-channels check-clock check-flat-timing check-current-density \
-  sim-four-state sim-four-state-netlist sim-scan-shift sim-mbist-netlist
+  sim-four-state sim-four-state-netlist sim-scan-shift sim-mbist sim-mbist-netlist
 
 # written netlists
 $(CHECKS_BUILD)/netlists/lmap_part.v: $(CHECKS_PART_ODB) checks/netlist.tcl
@@ -177,17 +177,23 @@ sim-scan-shift: $(CHECKS_BUILD)/scan/shift.vvp
 	@$(call checks_run,$(CHECKS_VVP) $<,$(CHECKS_BUILD)/scan/shift.log,sim-scan-shift)
 
 # memory bist through the tap on both levels' netlists: a clean run, one stuck
-# bit in u_part1's map store, and the same bit in all four map stores
+# bit in u_part1's map store, the same bit in all four map stores, and a write
+# that also writes the next word (u_part2's demap store) or the word before it
+# (u_part3's map store)
 $(CHECKS_BUILD)/mbist/netlist.vvp: checks/mbist_tb.sv checks/bench_ports.svh $(CHECKS_TOP_NETLIST) \
   $(CHECKS_PART_NETLIST) $(CHECKS_MODELS)
 	mkdir -p $(dir $@)
 	$(CHECKS_IVERILOG) -I checks -o $@ -s mbist_tb checks/mbist_tb.sv $(CHECKS_TOP_NETLIST) \
 	  $(CHECKS_PART_NETLIST) $(CHECKS_MODELS) > $@.log 2>&1 || { grep -v "sorry:" $@.log | tail -20; exit 1; }
 
-CHECKS_MBIST_RUNS ?= pass one all
+CHECKS_MBIST_RUNS ?= pass one all up down
 CHECKS_MBIST_pass = +run=pass +expect_fail=00
 CHECKS_MBIST_one = +run=one +stuck_store=u_map_store +stuck_partition=u_part1 +expect_fail=08
 CHECKS_MBIST_all = +run=all +stuck_store=u_map_store +expect_fail=aa
+CHECKS_MBIST_up = +run=up +couple_store=u_demap_store +couple_partition=u_part2 \
+  +couple_aggressor=90 +couple_victim=91 +expect_fail=10
+CHECKS_MBIST_down = +run=down +couple_store=u_map_store +couple_partition=u_part3 \
+  +couple_aggressor=170 +couple_victim=169 +expect_fail=80
 
 sim-mbist-netlist: $(addprefix $(CHECKS_BUILD)/mbist/run_,$(addsuffix .log,$(CHECKS_MBIST_RUNS)))
 	@for run in $(CHECKS_MBIST_RUNS); do grep -h "^sim-mbist-netlist:" $(CHECKS_BUILD)/mbist/run_$$run.log; done
@@ -195,6 +201,19 @@ sim-mbist-netlist: $(addprefix $(CHECKS_BUILD)/mbist/run_,$(addsuffix .log,$(CHE
 
 $(CHECKS_BUILD)/mbist/run_%.log: $(CHECKS_BUILD)/mbist/netlist.vvp
 	@$(call checks_run,$(CHECKS_VVP) $< $(CHECKS_MBIST_$*),$@.tmp,sim-mbist-netlist) && mv $@.tmp $@
+
+# the same runs on the RTL
+$(CHECKS_BUILD)/mbist/rtl.vvp: checks/mbist_tb.sv checks/bench_ports.svh $(CHECKS_RTL) $(CHECKS_MODELS)
+	mkdir -p $(dir $@)
+	$(CHECKS_IVERILOG) -I checks -o $@ -s mbist_tb checks/mbist_tb.sv $(CHECKS_RTL) $(CHECKS_MODELS) \
+	  > $@.log 2>&1 || { grep -v "sorry:" $@.log | tail -20; exit 1; }
+
+sim-mbist: $(addprefix $(CHECKS_BUILD)/mbist/rtl_,$(addsuffix .log,$(CHECKS_MBIST_RUNS)))
+	@for run in $(CHECKS_MBIST_RUNS); do grep -h "^sim-mbist:" $(CHECKS_BUILD)/mbist/rtl_$$run.log; done
+	@echo "sim-mbist: PASS runs $(CHECKS_MBIST_RUNS) gave their expected flags"
+
+$(CHECKS_BUILD)/mbist/rtl_%.log: $(CHECKS_BUILD)/mbist/rtl.vvp
+	@$(call checks_run,$(CHECKS_VVP) $< $(CHECKS_MBIST_$*) +check=sim-mbist,$@.tmp,sim-mbist) && mv $@.tmp $@
 
 include checks/tm2.mk
 

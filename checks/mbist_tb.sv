@@ -51,6 +51,7 @@ module mbist_tb;
     jtag_step(1'b0, 1'b0, tdo);
   endtask
 
+  string check_name;
   string run_name;
   logic [7:0] expect_fail;
   logic [15:0] status;
@@ -59,7 +60,9 @@ module mbist_tb;
   bit finished;
 
   initial begin
+    check_name = "sim-mbist-netlist";
     run_name = "pass";
+    void'($value$plusargs("check=%s", check_name));
     expect_fail = 8'h00;
     void'($value$plusargs("run=%s", run_name));
     void'($value$plusargs("expect_fail=%h", expect_fail));
@@ -79,7 +82,7 @@ module mbist_tb;
     load_instruction(ir_mbist_status);
     scan_data(10, 16'h0000, status);
     if (status[1:0] !== 2'b00) begin
-      $display("sim-mbist-netlist: FAIL %s: status %b before any run, expected done and pass low", run_name, status[9:0]);
+      $display("%s: FAIL %s: status %b before any run, expected done and pass low", check_name, run_name, status[9:0]);
       $fatal(1);
     end
 
@@ -96,22 +99,22 @@ module mbist_tb;
     end
 
     if (!finished) begin
-      $display("sim-mbist-netlist: FAIL %s: no done after %0d polls, status %b", run_name, poll_limit, status[9:0]);
+      $display("%s: FAIL %s: no done after %0d polls, status %b", check_name, run_name, poll_limit, status[9:0]);
       $fatal(1);
     end
     if (status[1] !== (expect_fail == 8'h00) || status[9:2] !== expect_fail) begin
-      $display("sim-mbist-netlist: FAIL %s: pass %b, fail flags %b, expected pass %b, fail flags %b",
-               run_name, status[1], status[9:2], expect_fail == 8'h00, expect_fail);
+      $display("%s: FAIL %s: pass %b, fail flags %b, expected pass %b, fail flags %b", check_name, run_name,
+               status[1], status[9:2], expect_fail == 8'h00, expect_fail);
       $fatal(1);
     end
-    $display("sim-mbist-netlist: PASS %s: done, pass %b, fail flags %b", run_name, status[1], status[9:2]);
+    $display("%s: PASS %s: done, pass %b, fail flags %b", check_name, run_name, status[1], status[9:2]);
     $finish;
   end
 
   // watchdog
   initial begin
     #400000.0;
-    $display("sim-mbist-netlist: FAIL %s: watchdog at 400 us", run_name);
+    $display("%s: FAIL %s: watchdog at 400 us", check_name, run_name);
     $fatal(1);
   end
 

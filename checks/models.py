@@ -57,13 +57,32 @@ SRAM_READS = [
     ("dr_b_r<=mem_arr[B_ADDR_MUX];", "dr_b_r<=stuck(mem_arr[B_ADDR_MUX], B_ADDR_MUX);"),
 ]
 
+SRAM_WRITES = [
+    ("mem_arr[A_ADDR_MUX] <= (mem_arr[A_ADDR_MUX] & ~A_BM_MUX) | (A_DIN_MUX & A_BM_MUX);",
+     "mem_arr[A_ADDR_MUX] <= (mem_arr[A_ADDR_MUX] & ~A_BM_MUX) | (A_DIN_MUX & A_BM_MUX);\n"
+     "        if (couple_on && A_ADDR_MUX == couple_aggressor)\n"
+     "            mem_arr[couple_victim] <= (mem_arr[couple_victim] & ~A_BM_MUX) | (A_DIN_MUX & A_BM_MUX);"),
+    ("mem_arr[B_ADDR_MUX] <= (mem_arr[B_ADDR_MUX] & ~B_BM_MUX) | (B_DIN_MUX & B_BM_MUX);",
+     "mem_arr[B_ADDR_MUX] <= (mem_arr[B_ADDR_MUX] & ~B_BM_MUX) | (B_DIN_MUX & B_BM_MUX);\n"
+     "        if (couple_on && B_ADDR_MUX == couple_aggressor)\n"
+     "            mem_arr[couple_victim] <= (mem_arr[couple_victim] & ~B_BM_MUX) | (B_DIN_MUX & B_BM_MUX);"),
+]
+
 # A macro whose hierarchical name holds +stuck_store (u_map_store or u_demap_store)
 # and +stuck_partition (an instance name, or * for every partition) reads one bit
 # of one word as 0 on both ports.
+#
+# A macro picked by +couple_store and +couple_partition in the same way has an
+# idempotent coupling fault: a write to word +couple_aggressor also writes its
+# data into word +couple_victim. The victim takes the value at the same edge as
+# the aggressor, so a read of the victim in that cycle still returns the old word.
 SRAM_FAULT = """
 reg stuck_on;
 integer stuck_address;
 integer stuck_bit;
+reg couple_on;
+integer couple_aggressor;
+integer couple_victim;
 
 function automatic bit name_has(input string name, input string part);
     for (int index = 0; index + part.len() <= name.len(); index++) begin
@@ -90,6 +109,24 @@ initial begin : stuck_select
     end
 end
 
+initial begin : couple_select
+    string name;
+    string store;
+    string partition;
+    couple_on = 1'b0;
+    couple_aggressor = 90;
+    couple_victim = 91;
+    void'($value$plusargs("couple_aggressor=%d", couple_aggressor));
+    void'($value$plusargs("couple_victim=%d", couple_victim));
+    name = $sformatf("%m");
+    partition = "*";
+    void'($value$plusargs("couple_partition=%s", partition));
+    if ($value$plusargs("couple_store=%s", store)) begin
+        couple_on = name_has(name, store) && (partition == "*" || name_has(name, {partition, "."}));
+        if (couple_on) $display("fault: %s writes of word %0d also write word %0d", name, couple_aggressor, couple_victim);
+    end
+end
+
 function automatic [P_DATA_WIDTH-1:0] stuck(input [P_DATA_WIDTH-1:0] data, input [P_ADDR_WIDTH-1:0] address);
     stuck = data;
     if (stuck_on && address == stuck_address) stuck[stuck_bit] = 1'b0;
@@ -103,6 +140,10 @@ def sram(out):
         if text.count(old) != 1:
             fail("%s no longer holds '%s' exactly once" % (SRAM_CORE, old))
         text = text.replace(old, new)
+    for old, new in SRAM_WRITES:
+        if text.count(old) != 1:
+            fail("%s no longer holds '%s' exactly once" % (SRAM_CORE, old))
+        text = text.replace(old, new)
     anchor = "//memory array"
     if text.count(anchor) != 1:
         fail("%s has no '%s' line" % (SRAM_CORE, anchor))
@@ -110,7 +151,7 @@ def sram(out):
     with open(out + ".tmp", "w") as stream:
         stream.write(text)
     os.replace(out + ".tmp", out)
-    print("wrote %s: the kit's two-port core with a selectable stuck bit" % out)
+    print("wrote %s: the kit's two-port core with a selectable stuck bit and coupled word pair" % out)
 
 
 def main():

@@ -1733,7 +1733,7 @@ module lmap_tb;
   // a run either completes and passes or never starts
   task automatic bist_outcome(input string what, output bit ran);
     logic [31:0] data;
-    clk_edge(2200);
+    clk_edge(3800);
     reg_read(mbist_status, data);
     ran = data[0];
     if (data[0] && data !== 32'h3)
@@ -2119,7 +2119,7 @@ module lmap_tb;
       fail($sformatf("MBIST_STATUS over the TAP %b before a run", value));
     u_tap.instruction(4'h8);
     u_tap.data(64'd0, 1, captured);
-    clk_edge(3000);
+    clk_edge(4000);
     tap_status(value);
     if (value !== 10'd0)
       fail($sformatf("a 0 written to MBIST_CONTROL gave status %b", value));
@@ -2145,7 +2145,7 @@ module lmap_tb;
     if (value !== 10'd0)
       fail($sformatf("MBIST_STATUS over the TAP %b after rst_n without a run", value));
     reg_expect(mbist_status, 32'd0, "MBIST_STATUS after rst_n without a run");
-    clk_edge(3000);
+    clk_edge(4000);
     tap_status(value);
     if (value !== 10'd0)
       fail($sformatf("rst_n alone started a run: MBIST_STATUS over the TAP %b", value));

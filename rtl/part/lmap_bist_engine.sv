@@ -58,7 +58,7 @@ module lmap_bist_engine (
   localparam logic [2:0] COMMAND_DOWN_A_ONE = 3'd5;
   localparam logic [2:0] COMMAND_READ_ZERO = 3'd6;
   localparam logic [2:0] COMMAND_CLEAR = 3'd7;
-  localparam logic [8:0] LAST_STEP = 9'd256;
+  localparam logic [8:0] LAST_STEP = 9'd511;
 
   logic        mode_q;
   logic [2:0]  command_q;
@@ -83,8 +83,7 @@ module lmap_bist_engine (
   logic        write_value;
   logic        step_reads;
   logic        step_writes;
-  logic [7:0]  address_now;
-  logic [7:0]  address_previous;
+  logic [7:0]  address;
 
   logic        a_men;
   logic        a_wen;
@@ -213,16 +212,16 @@ module lmap_bist_engine (
     endcase
   end
 
-  // Each word is read at step s and written back at step s + 1 on the other
-  // port, so the two ports never address the same word in one cycle. The
-  // final read element runs port a downwards against port b upwards.
-  assign step_reads = active && (step != LAST_STEP);
-  assign step_writes = active && (step != 9'd0);
-  assign address_now = descending ? ~step[7:0] : step[7:0];
+  // Each word takes two steps, a read on one port and then the write on the
+  // other. The next word's read comes only after that write has completed, so a
+  // write that disturbs the neighbouring word is seen by the neighbour's read.
+  // The final read element runs port a downwards against port b upwards.
+  assign step_reads = active && !step[0];
+  assign step_writes = active && step[0];
+  assign address = descending ? ~step[8:1] : step[8:1];
 
   always_ff @(posedge engine_clock or negedge rst_n) begin
     if (!rst_n) begin
-      address_previous <= 8'd0;
       a_men <= 1'b0;
       a_wen <= 1'b0;
       a_ren <= 1'b0;
@@ -234,7 +233,6 @@ module lmap_bist_engine (
       b_address <= 8'd0;
       b_data <= 1'b0;
     end else begin
-      address_previous <= address_now;
       a_ren <= step_reads && read_a;
       a_wen <= step_writes && write_a;
       a_men <= (step_reads && read_a) || (step_writes && write_a);
@@ -243,18 +241,8 @@ module lmap_bist_engine (
       b_wen <= step_writes && write_b;
       b_men <= (step_reads && read_b) || (step_writes && write_b);
       b_data <= write_value;
-      if (read_a && read_b) begin
-        a_address <= ~address_now;
-      end else if (read_a) begin
-        a_address <= address_now;
-      end else begin
-        a_address <= address_previous;
-      end
-      if (read_b) begin
-        b_address <= address_now;
-      end else begin
-        b_address <= address_previous;
-      end
+      a_address <= (read_a && read_b) ? ~address : address;
+      b_address <= address;
     end
   end
 
@@ -280,18 +268,8 @@ module lmap_bist_engine (
       demap_b_wen <= step_writes && write_b;
       demap_b_men <= (step_reads && read_b) || (step_writes && write_b);
       demap_b_data <= write_value;
-      if (read_a && read_b) begin
-        demap_a_address <= ~address_now;
-      end else if (read_a) begin
-        demap_a_address <= address_now;
-      end else begin
-        demap_a_address <= address_previous;
-      end
-      if (read_b) begin
-        demap_b_address <= address_now;
-      end else begin
-        demap_b_address <= address_previous;
-      end
+      demap_a_address <= (read_a && read_b) ? ~address : address;
+      demap_b_address <= address;
     end
   end
 

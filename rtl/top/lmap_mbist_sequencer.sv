@@ -14,10 +14,10 @@ module lmap_mbist_sequencer (
 );
 
   // run schedule in clk cycles from the first cycle of bist_mode
-  localparam logic [10:0] FIRST_ELEMENT = 11'd4;
-  localparam logic [10:0] ELEMENT_PERIOD = 11'd260;
-  localparam logic [10:0] MODE_END = 11'd1600;
-  localparam logic [10:0] RUN_END = 11'd1601;
+  localparam logic [11:0] FIRST_ELEMENT = 12'd4;
+  localparam logic [11:0] ELEMENT_PERIOD = 12'd515;
+  localparam logic [11:0] MODE_END = 12'd3130;
+  localparam logic [11:0] RUN_END = 12'd3131;
   localparam logic [2:0]  COMMAND_CLEAR = 3'd7;
 
   logic        request_seen;
@@ -25,8 +25,8 @@ module lmap_mbist_sequencer (
   logic        armed;
   logic        start;
   logic        running;
-  logic [10:0] run_count;
-  logic [10:0] next_count;
+  logic [11:0] run_count;
+  logic [11:0] next_count;
   logic [2:0]  next_command;
   logic        pass_chain_q;
   logic [7:0]  fail_flags_q;
@@ -60,15 +60,15 @@ module lmap_mbist_sequencer (
   assign start = armed && run_acknowledge && !request_seen && !running;
 
   // march schedule
-  assign next_count = start ? 11'd0 : run_count + 11'd1;
+  assign next_count = start ? 12'd0 : run_count + 12'd1;
 
   always_comb begin
     next_command = 3'd0;
-    if (next_count == 11'd0) begin
+    if (next_count == 12'd0) begin
       next_command = COMMAND_CLEAR;
     end
     for (int e = 0; e < 6; e++) begin
-      if (next_count == FIRST_ELEMENT + 11'(e) * ELEMENT_PERIOD) begin
+      if (next_count == FIRST_ELEMENT + 12'(e) * ELEMENT_PERIOD) begin
         next_command = 3'(e + 1);
       end
     end
@@ -77,7 +77,7 @@ module lmap_mbist_sequencer (
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       running <= 1'b0;
-      run_count <= 11'd0;
+      run_count <= 12'd0;
       bist_mode <= 1'b0;
       bist_command <= 3'd0;
     end else if (start || running) begin
