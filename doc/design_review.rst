@@ -7,7 +7,8 @@ boundaries and corners, the clock and power plans, and the design's own
 hazards. Each row below is a case that failed, and the architecture was
 changed for each of them. DR-1 to DR-13 come from the first round.
 DR-14 to DR-16 come from a second round on the changed architecture, which
-added ``sdh_in_frame`` and ``trib_out_wait`` to the ports.
+added ``sdh_in_frame`` and ``trib_out_wait`` to the ports. DR-17 was found
+by working a coupling fault between neighbouring words through the march.
 
 Sizes quoted in the fixes are those of the
 `Legnica-MAP specification <spec.rst>`__, and the port behaviour is that of
@@ -191,3 +192,17 @@ Sizes quoted in the fixes are those of the
      - Each byte's wait from its carry to ``trib_out`` is sent on the new
        ``trib_out_wait`` sideband, which the line interface subtracts.
      - ``+test=ramp`` (phase after removal of the wait), ``+test=workload``
+   * - DR-17
+     - The march read each word in the same cycle as the other port wrote
+       the word before it in the element's order. A write that also forces
+       the next word in that order to the written value reached that word
+       just after its read and just before its own write, and in the other
+       order it forced the value the word already held, so no idempotent
+       coupling between neighbouring words could fail a run.
+     - serious
+     - Two cycles a word, a read and then the write on the other port, so
+       each read follows the completed write of the previous word. An element
+       takes 512 cycles at the macros and a run 3,135 ``clk`` cycles.
+     - ``make sim-mbist`` and ``make sim-mbist-netlist`` (runs ``up`` and
+       ``down``: word 90 of ``u_part2``'s demap store forces word 91, word
+       170 of ``u_part3``'s map store forces word 169), ``+test=mbist``

@@ -938,8 +938,11 @@ cycle away from a change of BIST_EN.
 
 The march follows March C- over the 256 words of each macro, with solid
 data backgrounds (all zeros or all ones) and all write mask bits set. In
-each element a word is read at step s and written at step s + 1 on the
-other port, and each element takes 257 cycles at the macros.
+each element a word is read on one port in one cycle and written on the
+other port in the next, so the next word is read only after the previous
+write has completed. A write that also changes the neighbouring word in the
+element's order is therefore seen by that word's read. Each element takes
+512 cycles at the macros.
 
 .. list-table:: March elements
    :header-rows: 1
@@ -980,17 +983,17 @@ other port, and each element takes 257 cycles at the macros.
      - event
    * - 0
      - command 7, which clears the fail flags
-   * - 4 + 260e, e = 0 to 5
+   * - 4 + 515e, e = 0 to 5
      - command e + 1, element e + 1 at the macros from 3 cycles later
-   * - 2 to 1601
+   * - 2 to 3131
      - BIST_EN high at the macros
-   * - 1600
+   * - 3130
      - ``bist_mode`` low, pass taken from the chain
-   * - 1602
+   * - 3132
      - done visible
 
-From Update-DR to done a run takes about two ``tck`` periods and 1,605
-``clk`` cycles (about 12.3 us). The march does not test coupling between
+From Update-DR to done a run takes about two ``tck`` periods and 3,135
+``clk`` cycles (about 23.8 us). The march does not test coupling between
 the bits of one word, and it does not test partial write masks.
 
 Each macro has a sticky fail flag (``bist_fail`` of its partition), and the

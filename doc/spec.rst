@@ -956,9 +956,11 @@ in Verilator.
      - the resets together from a random start state
    * - ``+test=mbist``
      - a memory BIST run through the TAP over all eight macros and the
-       result after a core reset; a failing macro is simulated on the
-       netlist by ``make sim-mbist-netlist``, since the ports cannot plant
-       a fault
+       result after a core reset. Failing macros are simulated by ``make
+       sim-mbist`` on the RTL and ``make sim-mbist-netlist`` on the
+       netlists, since the ports cannot plant a fault. Their runs plant a
+       stuck bit in one macro and in four, and a write that also writes the
+       next word or the word before it
    * - ``+test=registers``
      - each register field, access and reset value, and the outcomes where
        requests meet

@@ -54,8 +54,8 @@ The partition passes every signoff check but mutants. The top's grid now
 joins the partitions' supply pins into columns from ring to ring, and its IR
 drop from the ten taps is 0.87% on VSS (10.4 mV) and 0.74% on VDD (`runs/top_grid.rst`). CI runs lock,
 design, bench, coverage and mutants at both levels, the partition to global
-placement with its flow checks, both early checks and the floorplan and
-reset-domain checks.
+placement with its flow checks, both early checks, the floorplan and
+reset-domain checks and the memory BIST runs on the RTL.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -74,8 +74,13 @@ Open, each with its figure in `signoff/pending`:
   are proved equivalent by `make check-mutant-equiv`, which signoff's own
   proof leaves undecided at this size; the other three rest on reasoning.
 - The top's levels check, while the partition's own run is OPEN.
+- The memory BIST's march changed after the layouts above (two cycles a
+  word, so that coupling between neighbouring words fails, DR-17 in
+  `doc/design_review.rst`, `runs/mbist_coupling.rst`). The layouts and the
+  signoff figures are of the old march until both levels are rebuilt.
 - The ramp run does not yet compare the speed of the phase ramp with the
-  model's loop, the MBIST run cannot plant a macro fault from the ports, and
+  model's loop, the MBIST run cannot plant a macro fault from the ports (the
+  planted faults run in `make sim-mbist` and `make sim-mbist-netlist`), and
   an RTL assertion in `lmap_counters` fires before the reset has acted from
   some random starts in RTL simulation.
 
@@ -109,12 +114,13 @@ PDK is read from `$PDK_ROOT/ihp-sg13g2`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, model tests, design, bench, coverage and mutants at both levels, the partition to global placement, both early checks, the floorplan and reset-domain checks (`.ci/run` calls it) |
+| `make ci` | the test command: lock, model tests, design, bench, coverage and mutants at both levels, the partition to global placement, both early checks, the floorplan and reset-domain checks and the memory BIST runs on the RTL (`.ci/run` calls it) |
 | `make part-synth` ... `make part-final` | the partition flow by stage, each restarting from the saved database |
 | `make top-synth` ... `make top-final` | the same for the top |
 | `make part-eco`, `make part-eco-abstract`, `make top-eco` | the ECO stages on signoff's extraction of the routed databases, and the partition's views |
 | `make check-floorplan` | holds the placed partition and the flow settings to the floorplan and scan targets |
 | `make check-channels`, `check-clock`, `check-flat-timing`, `check-current-density`, `check-tm2-spacing`, `sim-four-state`, `sim-four-state-netlist`, `sim-scan-shift`, `sim-mbist-netlist` | the project's own sign-off checks on the final layouts |
+| `make sim-mbist` | the memory BIST runs of `sim-mbist-netlist` (clean, stuck bits, neighbouring-word coupling) on the RTL |
 | `make check-mutant-equiv`, `check-mutant-equiv-selftest` | module-level equivalence of the mutant survivors (sby), and its check on a caught mutant |
 | `make check-gp`, `make check-reset-domains` | the flow check at global placement, and the reset-domain check of the top's netlist |
 | `make signoff` | rebuilds every level to GDS and runs `signoff` and the project's own checks |
