@@ -126,8 +126,11 @@ module lmap_counters (
   // The count was read one cycle before its write back, so a second increment
   // of the same counter in between would be lost. Events of one channel and
   // direction are at least seven cycles apart.
-  always_ff @(posedge clk) begin
-    if (core_sync_reset_n) begin
+  // The check runs on the falling edge under core_rst_n, the reset of the
+  // registers it reads. From a random start the reset's own flops can give no
+  // edge, and the counters are then cleared only at the first rising edge.
+  always_ff @(negedge clk) begin
+    if (core_rst_n) begin
       for (int p = 0; p < 8; p++) begin
         assert ((increment[p] & update[p]) == 12'd0)
           else $error("lmap_counters: port %0d counter %b incremented during its own update", p, increment[p] & update[p]);
