@@ -226,6 +226,66 @@ quantization of the output phase, so a change of n bits in e at an event
 gives up to n times the bound. A justification without the filter would
 move the output by a whole bit at once.
 
+Step response
+~~~~~~~~~~~~~
+
+The same loop sets how fast a justification is delivered. If the error
+were read at every update, the part of a one-bit step not yet delivered
+after n updates would be::
+
+    e(n) = (r1 exp(-r1 n) - r2 exp(-r2 n)) / (r1 - r2)
+
+where r1 and r2 are the roots of r^2 - kp r + ki = 0. At E = 1 and the
+reset gains, r1 = 0.01064 and r2 = 0.00108, so half of the step is
+delivered after 57 updates and 90% after 164. The slow root lies close to
+the integral's zero at ki / kp and leaves an overshoot of 0.06 bit, which
+decays over about 900 updates. The error is latched only once a row (about
+ten updates at E = 1), and between latches the correction follows the
+larger error of the last latch, so the real loop is a little faster. The model's linear loop
+(``python3 -m lmap_model.desync``) counts the updates from the latch of the
+step. A range gives the fewest and the most over the phase of the update
+schedule against the latch.
+
+.. list-table:: Updates after the latch of a one-bit step, reset gains
+   :header-rows: 1
+
+   * - E
+     - half, DS3 and E4
+     - 90%, DS3 and E4
+     - half, E3
+     - 90%, E3
+     - largest phase
+   * - 1
+     - 54 (10 368 cycles, 78 us)
+     - 154 (29 568 cycles, 222 us)
+     - 48 to 49
+     - 134 to 136
+     - 1.06 bit
+   * - 3
+     - 152 to 153
+     - 375 to 376
+     - 137 to 138
+     - 329 to 330
+     - 1.14 bit (1.15 for E3)
+
+``+test=ramp`` holds the RTL to this response. It moves the containers of
+half of the channels by one byte, which delays their bytes by 12 lane
+slots and steps their input phase by about -6.9 bits, and takes the
+output phase of each moved channel less that of an untouched twin, in
+windows of round(1024 / P) update periods (960 cycles at E = 1). For each
+of the 36 windows after the move, ``tests/cases/ramp_response.hex`` gives
+the lowest and highest window mean of the model's linear response to a
+one-bit step, over a first latch from 0 to one row after the move and over
+every phase of the update schedule. The measured phase must lie within
+0.75 bit of that range times the step. The tolerance covers the
+quantization of the latched error to whole bits, which in the model's
+integer loop moves a channel against its twin by up to 0.54 bit
+(a -6.9 bit step from 400 random starts), and the 0.03 bit to which a
+window's mean is known. A proportional shift one away from 5 moves the
+range by at least 1.41 bit at this step and fails. An integral shift one away from 7 moves it by at
+most 0.20 bit and passes, because the proportional path sets the speed at
+E = 1. These figures come from ``python3 -m lmap_model.desync ramp``.
+
 Update schedule
 ---------------
 

@@ -1,4 +1,5 @@
 import itertools
+import os
 import random
 
 import pytest
@@ -224,3 +225,47 @@ def test_channel_start_and_fill(rate, ppm):
     bits, _ = demap_rows(rate, rows)
     expected = list(itertools.islice(mapper.bits_of_bytes(data[channel.dropped:]), len(bits)))
     assert bits == expected
+
+
+ROW_CYCLES = mapper.LANE_FRAME_CYCLES / fr.C3_ROWS
+
+
+def test_step_response():
+    assert desync.delivery_updates(1, desync.FILTER_GAINS_RESET, ROW_CYCLES, 0.5) == (54, 54)
+    assert desync.delivery_updates(1, desync.FILTER_GAINS_RESET, ROW_CYCLES, 0.9) == (154, 154)
+    assert desync.delivery_updates(3, desync.FILTER_GAINS_RESET, ROW_CYCLES, 0.9)[1] <= 380
+    segments = desync.step_response(1, desync.FILTER_GAINS_RESET, ROW_CYCLES, 0, 0, 4000 * 192)
+    first_step = segments[1][2] * desync.update_period(1)
+    assert first_step == pytest.approx(desync.step_bound(desync.FILTER_GAINS_RESET, 1), rel=1e-3)
+    assert segments[-1][1] == pytest.approx(1.0, abs=0.01)
+
+
+def read_case(name):
+    path = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases", name)
+    with open(path) as handle:
+        return [int(line, 16) for line in handle if not line.startswith("//")]
+
+
+def test_ramp_case_is_current():
+    words = read_case("ramp_response.hex")
+    assert len(words) == 6 * 36 * 2
+    low, high = desync.ramp_envelope(1, desync.FILTER_GAINS_RESET, ROW_CYCLES, 960, 36)
+    for w in range(36):
+        for value, word in ((low[w], words[2 * w]), (high[w], words[2 * w + 1])):
+            signed = word - (1 << 32) if word >> 31 else word
+            assert signed == round(value * 65536)
+
+
+@pytest.mark.parametrize("gains, inside", ((0x75, True), (0x74, False), (0x76, False)))
+def test_ramp_tolerance(gains, inside):
+    # the bench's tolerance holds the integer loop at the reset gains and rejects a proportional shift off by one
+    low, high = desync.ramp_envelope(1, desync.FILTER_GAINS_RESET, ROW_CYCLES, 960, 36)
+    rng = random.Random(gains)
+    for _ in range(4):
+        latch_offset = rng.uniform(0, ROW_CYCLES)
+        update_offset = rng.uniform(0, 192)
+        measured = desync.quantized_ramp(-6.9, rng.uniform(-20, 20), rng.uniform(0, 8), latch_offset,
+                                         update_offset, 1, gains, ROW_CYCLES, 960, 36)
+        deviation = max(max(-6.9 * high[w] - value, value + 6.9 * low[w], 0.0)
+                        for w, value in enumerate(measured))
+        assert (deviation <= 0.75) == inside

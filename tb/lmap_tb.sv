@@ -1182,12 +1182,37 @@ module lmap_tb;
     endcase
   endfunction
 
+  // The model's window phases after a one-bit step, lowest and highest over the latch and update
+  // phases, for each engine count. The quantization of the latched error moves a channel against its
+  // twin by up to 0.54 bit in the model's integer loop, and a window's mean is good to about 0.03 bit.
+  localparam int ramp_windows = 36;
+  localparam real ramp_tolerance = 0.75;
+  real ramp_low [ramp_windows];
+  real ramp_high [ramp_windows];
+
+  task automatic load_ramp_response();
+    logic [31:0] words [6 * ramp_windows * 2];
+    int base;
+    for (int i = 0; i < 6 * ramp_windows * 2; i++)
+      words[i] = 32'h8000_0000;
+    $readmemh("tests/cases/ramp_response.hex", words);
+    base = (filter_engines - 1) * ramp_windows * 2;
+    for (int w = 0; w < ramp_windows; w++) begin
+      if (words[base + 2 * w] == 32'h8000_0000 || words[base + 2 * w + 1] == 32'h8000_0000)
+        fail("model ramp response missing");
+      ramp_low[w] = real'($signed(words[base + 2 * w])) / 65536.0;
+      ramp_high[w] = real'($signed(words[base + 2 * w + 1])) / 65536.0;
+    end
+    if (ramp_high[ramp_windows - 1] < 0.5 || ramp_low[ramp_windows - 1] > ramp_high[ramp_windows - 1])
+      fail("model ramp response does not settle");
+  endtask
+
   // a one-byte container move of channels 1, 5 and 9 on partition 0 and of all others on partition 2;
   // partitions 1 and 3 run the same timing untouched, so the difference of their output phases is the
   // response to the move alone, and every channel number is moved once and left alone once
   task automatic test_ramp();
     localparam int settle = 4;
-    localparam int windows = 40;
+    localparam int windows = settle + ramp_windows;
     logic [11:0] moved [2] = '{12'b0010_0010_0010, 12'b1101_1101_1101};
     int updates;
     int window;
@@ -1200,9 +1225,14 @@ module lmap_tb;
     real largest;
     real largest_control;
     real largest_error;
+    real largest_deviation;
+    real worst_deviation;
+    int worst;
     longint from;
     updates = (1024 + update_period() / 2) / update_period();
     window = updates * update_period();
+    load_ramp_response();
+    reg_expect(filter_gains, 32'h75, "FILTER_GAINS before the ramp");
     for (int c = 0; c < registers; c++)
       config_word[c] = 3'b001;
     set_ppm(20);
@@ -1251,6 +1281,7 @@ module lmap_tb;
     // windows of whole update periods, about 1024 cycles
     largest = 0.0;
     largest_control = 0.0;
+    largest_deviation = 0.0;
     for (int pair = 0; pair < 2; pair++)
       for (int c = 0; c < channels; c++) begin
         if (pair == 0) begin
@@ -1285,6 +1316,33 @@ module lmap_tb;
           if (step > (-expected + 1.0) * ramp_bound() + 0.03 / updates)
             fail($sformatf("partition %0d channel %0d: output phase step %0.5f bit per update, bound %0.5f",
                            2 * pair, c, step, (-expected + 1.0) * ramp_bound()));
+
+          // the model's loop scaled by the step, which is negative
+          worst = 0;
+          worst_deviation = 0.0;
+          for (int w = 0; w < ramp_windows; w++) begin
+            real measured;
+            real deviation;
+            measured = difference[settle + w] - difference[settle - 1];
+            deviation = 0.0;
+            if (measured < expected * ramp_high[w])
+              deviation = expected * ramp_high[w] - measured;
+            if (measured > expected * ramp_low[w])
+              deviation = measured - expected * ramp_low[w];
+            if (deviation > worst_deviation) begin
+              worst = w;
+              worst_deviation = deviation;
+            end
+            if ($test$plusargs("ramp_trace"))
+              $display("bench: partition %0d channel %0d window %0d: output phase %0.3f bit, model %0.3f to %0.3f",
+                       2 * pair, c, w, measured, expected * ramp_high[w], expected * ramp_low[w]);
+          end
+          if (worst_deviation > largest_deviation)
+            largest_deviation = worst_deviation;
+          if (worst_deviation > ramp_tolerance)
+            fail($sformatf("partition %0d channel %0d: output phase %0.3f bit in window %0d after the move, %0.3f outside the model's %0.3f to %0.3f",
+                           2 * pair, c, difference[settle + worst] - difference[settle - 1], worst, worst_deviation,
+                           expected * ramp_high[worst], expected * ramp_low[worst]));
         end else begin
           if (step > largest_control)
             largest_control = step;
@@ -1296,6 +1354,8 @@ module lmap_tb;
     $display("bench: FILTER_ENGINES %0d, windows of %0d updates of %0d cycles", filter_engines, updates, update_period());
     $display("bench: largest output phase step %0.5f bit per update after a one-byte move (bound %0.5f a bit), %0.5f between twins",
              largest, ramp_bound(), largest_control);
+    $display("bench: output phase at most %0.3f bit outside the model's loop after the move (tolerance %0.2f)",
+             largest_deviation, ramp_tolerance);
     park_lanes();
     check_counters();
   endtask

@@ -280,6 +280,146 @@ def ramp_response(rate, engines, gains, updates, event_cycles):
     return steps
 
 
+def loop_phase(engines, gains, latch_times, update_offset, duration, error_at, rate=fr.DS3,
+               integral=0, exact=False):
+    """Output phase of one channel's loop, in bits against its starting increment.
+
+    error_at(time, phase) gives the error latched at each of latch_times.
+    The channel's updates read the latest latched error at update_offset
+    and every update period after it, and each new increment takes effect
+    UPDATE_CYCLES later. With exact the latched error and the filter use
+    the RTL's integer arithmetic; otherwise the loop is linear. Returns
+    segments (start, phase, slope), the phase in bits at start and its
+    slope in bits a cycle until the next segment.
+    """
+    period = update_period(engines)
+    proportional_shift = gains & 0xF
+    integral_shift = (gains >> 4) & 0xF
+    scale = 8 / NCO_MODULUS
+    if exact:
+        start_increment, _ = filter_update(rate, 0, integral, gains)
+    else:
+        start_increment = integral / (1 << INTEGRAL_FRACTION)
+    segments = [(0, 0.0, 0.0)]
+    latches = iter(sorted(latch_times))
+    latch = next(latches, None)
+    latched = 0
+    read = update_offset
+    while read < duration:
+        while latch is not None and latch <= read:
+            latched = error_at(latch, phase_at(segments, latch))
+            latch = next(latches, None)
+        if exact:
+            increment, integral = filter_update(rate, latched, integral, gains)
+            slope = (increment - start_increment) * scale
+        else:
+            scaled = latched * (1 << ERROR_SCALE)
+            integral += scaled / (1 << integral_shift)
+            correction = scaled / (1 << proportional_shift) + integral / (1 << INTEGRAL_FRACTION)
+            slope = (correction - start_increment) * scale
+        effective = read + UPDATE_CYCLES
+        segments.append((effective, phase_at(segments, effective), slope))
+        read += period
+    return segments
+
+
+def phase_at(segments, time):
+    for start, phase, slope in reversed(segments):
+        if start <= time:
+            return phase + slope * (time - start)
+    return 0.0
+
+
+def window_means(segments, window, count, origin=0):
+    """Phase averaged over each of count windows of window cycles from origin."""
+    edges = [start for start, _, _ in segments]
+    means = []
+    for w in range(count):
+        low, high = origin + w * window, origin + (w + 1) * window
+        points = [low] + [edge for edge in edges if low < edge < high] + [high]
+        area = 0.0
+        for left, right in zip(points, points[1:]):
+            area += (phase_at(segments, left) + phase_at(segments, right)) / 2 * (right - left)
+        means.append(area / window)
+    return means
+
+
+def step_response(engines, gains, latch_cycles, latch_offset, update_offset, duration):
+    """Linear loop after a one-bit step of the input phase, latched first at latch_offset."""
+    latch_times = [latch_offset + k * latch_cycles for k in range(int(duration / latch_cycles) + 2)]
+    return loop_phase(engines, gains, latch_times, update_offset, duration,
+                      lambda time, phase: 1.0 - phase)
+
+
+def delivery_updates(engines, gains, latch_cycles, fraction, offsets=8):
+    """Updates from the latch of a one-bit step until the phase has moved by fraction of it.
+
+    Returns the fewest and most over the phase of the update schedule
+    against the latch.
+    """
+    period = update_period(engines)
+    counts = []
+    for index in range(offsets):
+        update_offset = index * period / offsets
+        segments = step_response(engines, gains, latch_cycles, 0, update_offset, 4000 * period)
+        for start, phase, slope in segments:
+            if phase >= fraction:
+                counts.append(round((start - UPDATE_CYCLES - update_offset) / period))
+                break
+    return min(counts), max(counts)
+
+
+def ramp_envelope(engines, gains, latch_cycles, window, count, latch_steps=32, update_steps=8):
+    """Lowest and highest window phase after a one-bit step at cycle 0.
+
+    The step is latched first between 0 and latch_cycles after it, and the
+    channel's updates fall anywhere in the update period; both are swept.
+    """
+    period = update_period(engines)
+    low = [math.inf] * count
+    high = [-math.inf] * count
+    for latch_index in range(latch_steps + 1):
+        for update_index in range(update_steps):
+            segments = step_response(engines, gains, latch_cycles, latch_index * latch_cycles / latch_steps,
+                                     update_index * period / update_steps, count * window)
+            for w, mean in enumerate(window_means(segments, window, count)):
+                low[w] = min(low[w], mean)
+                high[w] = max(high[w], mean)
+    return low, high
+
+
+def quantized_ramp(step, ppm, start_phase, latch_offset, update_offset, engines, gains, latch_cycles,
+                   window, count, settle_cycles=400000, rate=fr.DS3):
+    """Window phases of a channel after an input step less those of its twin without it.
+
+    Both run the RTL's integer filter on an error of whole bits, from a
+    tributary at ppm, and settle for settle_cycles before the step. The
+    step is latched first at latch_offset, and an update is read at
+    update_offset, both counted from the step. Returns the differences,
+    which the linear step response times step approximates.
+    """
+    period = update_period(engines)
+    scale = 8 / NCO_MODULUS
+    offset = 8 * nominal_increment(rate) * ppm * 1e-6 / NCO_MODULUS
+    integral = round(offset / scale * (1 << INTEGRAL_FRACTION))
+    start_increment, _ = filter_update(rate, 0, integral, gains)
+    slope = offset - (start_increment - nominal_increment(rate)) * scale
+
+    # loop time 0 is an update well before the step
+    step_time = period * math.ceil(settle_cycles / period) - update_offset
+    first_latch = step_time + latch_offset - latch_cycles * math.ceil(settle_cycles / latch_cycles)
+    duration = step_time + count * window
+    latch_times = [first_latch + k * latch_cycles for k in range(int((duration - first_latch) / latch_cycles) + 1)]
+    means = []
+    for size in (0.0, step):
+        def error_at(time, phase, size=size):
+            source = start_phase + slope * time + (size if time >= step_time else 0.0)
+            return saturate(math.floor(source - phase), ERROR_BITS)
+        segments = loop_phase(engines, gains, latch_times, 0, duration, error_at, rate, integral, exact=True)
+        means.append(window_means(segments, window, count, step_time))
+    return [moved - twin for twin, moved in zip(*means)]
+
+
 def lane_run(rates, frames, seed=1, ppm=None, offsets=None, increments=None,
              decrements=None, corrupt=False, engines=3, gains=FILTER_GAINS_RESET):
     """Builds a received lane, demaps it and runs the desynchronizer on it.
@@ -372,6 +512,39 @@ def fill_runs(frames=20):
         frames, ppm=SWING)
 
 
+def update_span(counts):
+    low, high = counts
+    return f"{low}" if low == high else f"{low}-{high}"
+
+
+RAMP_STEP = -6.9
+
+
+def ramp_deviation(row_cycles, starts=400, engines=1, window=960, count=36):
+    """Largest distance of the integer loop's twin difference from the linear step response."""
+    import random
+    rng = random.Random(1)
+    worst = 0.0
+    for _ in range(starts):
+        latch_offset = rng.uniform(0, row_cycles)
+        update_offset = rng.uniform(0, update_period(engines))
+        ppm = rng.uniform(-20, 20)
+        measured = quantized_ramp(RAMP_STEP, ppm, rng.uniform(0, 8), latch_offset, update_offset, engines,
+                                  FILTER_GAINS_RESET, row_cycles, window, count)
+        linear = window_means(step_response(engines, FILTER_GAINS_RESET, row_cycles, latch_offset,
+                                            update_offset, count * window), window, count)
+        worst = max(worst, max(abs(value - RAMP_STEP * unit) for value, unit in zip(measured, linear)))
+    print(f"ramp: a {RAMP_STEP} bit step from {starts} random starts, E = {engines}: the integer loop lies "
+          f"within {worst:.3f} bit of the linear one in every window of {window} cycles")
+    low, high = ramp_envelope(engines, FILTER_GAINS_RESET, row_cycles, window, count)
+    for gains in (FILTER_GAINS_RESET - 1, FILTER_GAINS_RESET + 1, FILTER_GAINS_RESET - 0x10,
+                  FILTER_GAINS_RESET + 0x10):
+        other_low, other_high = ramp_envelope(engines, gains, row_cycles, window, count)
+        gap = max(max(other_low[w] - high[w], low[w] - other_high[w]) for w in range(count))
+        print(f"ramp: FILTER_GAINS 0x{gains:02x} lies {-RAMP_STEP * gap:.2f} bit outside the range of "
+              f"0x{FILTER_GAINS_RESET:02x} at this step")
+
+
 def main():
     import sys
     row_cycles = mapper.LANE_FRAME_CYCLES / fr.C3_ROWS
@@ -391,6 +564,18 @@ def main():
         print(f"{engines:7d} {update_period(engines):6d}  {proportional:.6f}  {integral:.3e}  {damping:.3f}"
               f"    {step_bound(FILTER_GAINS_RESET, engines):.5f}     {max(row):.5f}      {max(subframe):.5f}"
               f"  {overshoot:.3f}")
+    print("engines  half-ds3/e4  90%-ds3/e4  peak-ds3/e4  half-e3  90%-e3  peak-e3  (updates from the latch)")
+    for engines in range(1, 7):
+        figures = []
+        for latch_cycles in (row_cycles, 3 * row_cycles):
+            half = update_span(delivery_updates(engines, FILTER_GAINS_RESET, latch_cycles, 0.5))
+            most = update_span(delivery_updates(engines, FILTER_GAINS_RESET, latch_cycles, 0.9))
+            segments = step_response(engines, FILTER_GAINS_RESET, latch_cycles, 0, 0,
+                                     4000 * update_period(engines))
+            figures += [half, most, f"{max(phase for _, phase, _ in segments):.3f}"]
+        print(f"{engines:7d}  " + "  ".join(f"{figure:>10}" for figure in figures))
+    if "ramp" in sys.argv[1:]:
+        ramp_deviation(row_cycles)
     if "waits" in sys.argv[1:]:
         for name, rates in WAIT_LANES.items():
             waits = {fr.RATE_NAMES[rate]: wait for rate, wait in worst_waits(rates).items()}
