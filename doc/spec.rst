@@ -945,7 +945,8 @@ in Verilator.
      - E4 and DS3 or E3 groups in one lane
    * - ``+test=ramp``
      - rate steps, phase ramp of the recovered clock after removal of
-       ``trib_out_wait``
+       ``trib_out_wait``, and its speed against the model's loop
+       (`Desynchronizer <desync.rst>`__)
    * - ``+test=drift``
      - received containers moving against the frame
    * - ``+test=reset_core``, ``+test=reset_axi``, ``+test=reset_tap``
@@ -967,6 +968,9 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 779eb76: the first full pass to GDS and signoff
-of both levels was built from it, and ``rtl/`` has not changed since. After
-the freeze an RTL change needs a reason from a report, a review finding or a
-failing test, named in its commit.
+of both levels was built from it. After the freeze an RTL change needs a
+reason from a report, a review finding or a failing test, named in its
+commit. The only change since is the guard of the assertion in
+``lmap_counters``, which fired from a random start in RTL simulation
+before the core reset had cleared the counters. Synthesis removes
+assertions before mapping, so the logic is that of the freeze.

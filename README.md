@@ -46,7 +46,9 @@ rebuilt and ECO'd at 96cc751, with the RTL frozen at 779eb76.
 
 Closed: the specification (`doc/`), the reference model, the RTL at full
 size (frozen at 779eb76), the testbench (all twelve runs pass at both
-levels, and coverage passes), the constraints of both levels in all four
+levels, and coverage passes; the ramp run holds the output phase after a
+container move within 0.75 bit of the model's loop, and the RTL comes
+within 0.26 bit), the constraints of both levels in all four
 modes, synthesis with FILTER_ENGINES set from the count, floorplans and
 grids, scan insertion, clock trees, routing, the ECO stages and GDS of both
 levels, and the project's own checks listed in `runs/signoff_second_pass.rst`.
@@ -74,10 +76,8 @@ Open, each with its figure in `signoff/pending`:
   are proved equivalent by `make check-mutant-equiv`, which signoff's own
   proof leaves undecided at this size; the other three rest on reasoning.
 - The top's levels check, while the partition's own run is OPEN.
-- The ramp run does not yet compare the speed of the phase ramp with the
-  model's loop, the MBIST run cannot plant a macro fault from the ports, and
-  an RTL assertion in `lmap_counters` fires before the reset has acted from
-  some random starts in RTL simulation.
+- The MBIST run cannot plant a macro fault from the ports, so a failing
+  macro is simulated only on the netlist (`make sim-mbist-netlist`).
 
 The specification's weaknesses found by reasoning are listed in
 `doc/design_review.rst` and `signoff/pending`.
