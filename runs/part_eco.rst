@@ -18,10 +18,11 @@ Edits
 - Slew: a sg13g2_buf_4 ahead of the map store's ``A_BIST_EN`` and
   ``B_BIST_EN``, a delay cell ahead of the demap store's ``MEN`` nets, and
   the driver of ``B_BIST_ADDR[5]`` upsized.
-- Recovery: three full-size delay cells that the flow's hold repair left on
-  the reset branches (``hold8501``, ``hold8495``, ``hold9333``) made the
-  smallest size. These names belong to this route and must be found again
-  after a new one.
+- Recovery: the full-size delay cells that the flow's hold repair left on
+  the reset branches are made the smallest size where they bind recovery.
+  They are found from the recovery paths under 0.1 ns at the slow corner,
+  walked from ``rst_n``, so the edit holds on any route. On this route they
+  are ``hold8495``, ``hold8501`` and ``hold9333``.
 - Hold: every endpoint under a 0.05 ns margin gets a delay cell, shared by
   the endpoints of one net and chosen by the fast corner's need, with 0.1 ns
   of setup kept at the slow corner (115 cells in the first round, 15 in the
@@ -72,3 +73,73 @@ is driven only by the previous partition's ``bist_pass_out``, whose output
 budget already holds it 0.8 ns past the clock, so the -0.8 ns input hold
 budget counts that margin twice. The miss stays in signoff/pending until
 the budget is shared between the two pins.
+
+Recovery cells by query
+-----------------------
+
+The recovery edit first named its three cells. It now takes every recovery
+path under the 0.1 ns guard at the slow corner in endpoint name order, walks
+it from the startpoint, and makes its delay cells the smallest size, first
+cell first, until their saving in the slow cost table covers the shortfall.
+The hold repair takes its endpoints in name order as well. Both choices
+depend on names and slack only, not on the order in which the timer returns
+paths of equal slack.
+
+The stage was run three times at 4 threads on the same base database and
+its signoff extraction (``part-eco/before/parasitics``), about 17 minutes
+each with the final report and GDS.
+
+.. list-table:: Runs of the stage
+   :header-rows: 1
+
+   * - run
+     - edits
+     - recovery cells
+     - delay cells inserted
+     - layout
+   * - A
+     - recovery by query, hold endpoints in the timer's order
+     - hold8495, hold8501, hold9333
+     - 115 and 15
+     - DEF identical to the ECO layout of 4942c7c, GDS equal by strmcmp
+   * - B
+     - recovery by query, hold endpoints by name
+     - hold8495, hold8501, hold9333
+     - 115 and 15
+     - the same masters at the same places as A, under other names, with
+       small wiring differences
+   * - C
+     - as B
+     - hold8495, hold8501, hold9333
+     - 115 and 15
+     - identical to B (odb, DEF, netlist, SDC and the three views, GDS by
+       strmcmp, SPEF up to its date line)
+
+The figures below were read by OpenSTA from each run's ``6_final.odb`` with
+its ``6_final.spef`` at every corner and the current constraints, so the
+earlier layout is judged with ``bist_pass_in``'s budget of 6f59c55 too.
+
+.. list-table:: Worst slack (ns), earlier ECO layout and run B
+   :header-rows: 1
+
+   * - check
+     - 4942c7c
+     - run B
+   * - setup, slow
+     - +0.069
+     - +0.069
+   * - recovery, slow
+     - +0.336
+     - +0.336
+   * - hold, slow
+     - +0.151
+     - +0.151
+   * - hold, fast (bist_pass_out)
+     - +0.048
+     - +0.048
+   * - removal, fast
+     - +0.090
+     - +0.090
+
+Run B's final report gives the same setup (+0.070), hold (+0.045) and
+violation counts as run A. Signoff was not run on runs B and C.

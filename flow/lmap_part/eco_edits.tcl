@@ -87,24 +87,81 @@ foreach pin {u_demap_store.u_macro/A_MEN u_demap_store.u_macro/B_MEN} {
 set driver [get_cells -of_objects [get_pins -of_objects [get_nets [eco_net u_demap_store.u_macro/B_BIST_ADDR[5]]] -filter "direction==output"]]
 eco_resize [get_full_name $driver] sg13g2_buf_4
 
-# recovery from rst_n at the slow corner
-# The flow's hold repair left full-size delay cells on the reset branches that
-# bind recovery, so they are made the smallest size and the removal checks
-# behind them are mended below.
-foreach name {hold8501 hold8495 hold9333} {
-  eco_resize $name sg13g2_dlygate4sd1_1
+# delay cells, their delay at the fast corner and their cost at the slow one
+set ::hold_margin 0.05
+set ::setup_guard 0.1
+set ::delays {sg13g2_dlygate4sd1_1 0.07 sg13g2_dlygate4sd2_1 0.10 sg13g2_dlygate4sd3_1 0.21}
+set ::slow_cost {sg13g2_dlygate4sd1_1 0.25 sg13g2_dlygate4sd2_1 0.36 sg13g2_dlygate4sd3_1 0.68}
+
+# recovery at the slow corner
+# The flow's hold repair leaves full-size delay cells on reset branches, where
+# they can bind recovery. Each recovery path under the guard is walked from its
+# startpoint, and its delay cells are made the smallest size, first cell first,
+# until their saving covers the shortfall. A cell near the root of a branch
+# serves every flop behind it. The removal checks behind the resized cells are
+# mended by the hold repair below.
+proc eco_recovery_cells {} {
+  set smallest [lindex [dict keys $::delays] 0]
+  set ends [dict create]
+  foreach path [find_timing_paths -path_delay max -corner slow -path_group asynchronous \
+                  -slack_max $::setup_guard -group_path_count 100000 -endpoint_path_count 1] {
+    dict set ends [get_full_name [get_property $path endpoint]] $path
+  }
+
+  set chosen {}
+  foreach name [lsort [dict keys $ends]] {
+    set path [dict get $ends $name]
+    set need [expr {$::setup_guard - [get_property $path slack]}]
+    set savings [dict create]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set master [get_property [$pin instance] ref_name]
+      if {[dict exists $::slow_cost $master] && $master ne $smallest} {
+        set saving [expr {[dict get $::slow_cost $master] - [dict get $::slow_cost $smallest]}]
+        dict set savings [get_full_name [$pin instance]] $saving
+      }
+    }
+    dict for {inst saving} $savings {
+      if {$inst in $chosen} {
+        set need [expr {$need - $saving}]
+      }
+    }
+    dict for {inst saving} $savings {
+      if {$need <= 0} {
+        break
+      }
+      if {$inst ni $chosen} {
+        lappend chosen $inst
+        set need [expr {$need - $saving}]
+      }
+    }
+  }
+  return [lsort $chosen]
 }
+
+set resized {}
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set cells [eco_recovery_cells]
+  if {![llength $cells]} {
+    break
+  }
+  foreach name $cells {
+    eco_resize $name [lindex [dict keys $::delays] 0]
+    lappend resized $name
+  }
+}
+utl::info FLW 853 "[llength $resized] delay cells made the smallest for recovery: $resized"
 
 # hold, removal and output hold
 # Each endpoint under the margin gets a delay cell ahead of it, shared by every
 # endpoint of the same net, and the cell is chosen by the fast corner's need.
 # A cell that takes a load's setup or recovery at the slow corner under the
 # guard is made one size smaller, and an endpoint that cannot meet both is left.
-set ::hold_margin 0.05
-set ::setup_guard 0.1
-set ::delays {sg13g2_dlygate4sd1_1 0.07 sg13g2_dlygate4sd2_1 0.10 sg13g2_dlygate4sd3_1 0.21}
-set ::slow_cost {sg13g2_dlygate4sd1_1 0.25 sg13g2_dlygate4sd2_1 0.36 sg13g2_dlygate4sd3_1 0.68}
-
+# Endpoints are taken in name order, so the result does not depend on how
+# paths of equal slack come out of the timer.
 proc eco_repair_hold {} {
   set ::eco_skipped {}
   set count 0
@@ -114,11 +171,12 @@ proc eco_repair_hold {} {
       foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $::hold_margin \
                       -group_path_count 100000 -endpoint_path_count 1] {
         set name [get_full_name [get_property $path endpoint]]
-        if {$name ni $endpoints && $name ni $::eco_skipped} {
+        if {$name ni $::eco_skipped} {
           lappend endpoints $name
         }
       }
     }
+    set endpoints [lsort -unique $endpoints]
     if {![llength $endpoints]} {
       break
     }
