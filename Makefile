@@ -163,11 +163,12 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_WORK)/floorplan.mk $(TOP_RESULTS)/1_synth.
 $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb flow/common/scan_stitch.tcl
 	$(TOP_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb flow/lmap_top/reset_tree.tcl flow/lmap_top/post_resize.tcl
 	$(TOP_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/common/post_cts.tcl flow/lmap_top/pre_cts.tcl \
-  flow/lmap_top/post_cts.tcl flow/lmap_top/balance_leaves.tcl flow/lmap_top/clock_repair.tcl
+  flow/lmap_top/post_cts.tcl flow/lmap_top/balance_leaves.tcl flow/lmap_top/clock_repair.tcl \
+  flow/lmap_top/clock_feeds.tcl
 	$(TOP_FLOW) do-cts
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb flow/lmap_top/pre_grt.tcl flow/lmap_top/route_layers.tcl \

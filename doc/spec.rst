@@ -613,28 +613,84 @@ latency. The 0.8 ns skew is divided as follows.
 Clock tree as built
 ~~~~~~~~~~~~~~~~~~~
 
-The flow's tree builder makes the trunk. It drives the four partition
-``clk`` pins on a tree of their own and balances the top's registers to the
-partitions' insertion delay, which their timing views carry as a clock tree
-path (1.47 to 1.66 ns at the slow corner). Three steps of the top's flow
-change what it builds.
+The trunk is planned in the flow, and the tree builder makes only the
+register and leaf trees below it (``flow/lmap_top/pre_cts.tcl``,
+``clock_feeds.tcl`` and ``post_cts.tcl``).
 
-- The 111 port registers at the mouths of the horizontal channel are moved to
-  a clock net of their own before the tree is built, with its root in the
-  strip at the foot of the vertical channel. Left on the register tree they
-  stretch its box over the partitions, its inner buffers are then legalized
-  into the channel, and its wires cross the channels twice.
-- ``aclk`` serves only the strip, so its tree is about 2.7 ns shorter than
+.. list-table:: Clock branches of the top
+   :header-rows: 1
+
+   * - branch
+     - sinks
+     - built by
+     - fed from
+   * - southern partitions
+     - ``u_part0/clk``, ``u_part1/clk``
+     - the tree builder's macro tree, with a buffer beside each pin
+     - the ``clk`` pin
+   * - northern partitions
+     - ``u_part2/clk``, ``u_part3/clk``
+     - a trunk of sg13g2_buf_16 every 450 um from the ``clk`` pin east
+       along the strip, up the vertical channel, then both ways along the
+       horizontal channel to a buffer 6 um from each pin
+     - the ``clk`` pin
+   * - strip registers
+     - about 4,180 flops
+     - the tree builder's register tree
+     - the ``clk`` pin, through the tree builder's delay chain
+   * - channel registers, west and east
+     - the port registers along the horizontal channel (59 and 50)
+     - a trunk of three repeaters up the vertical channel, then the tree
+       builder's tree of the channel's half
+     - a net of the register tree near the channel's foot
+   * - margin registers, west and east
+     - port registers in the margins beside the southern partitions (9 and 6)
+     - a root at the strip's corner and one buffer for up to five registers
+     - a net of the register tree
+   * - ``aclk``, ``tck``
+     - the strip's AXI4-Lite and TAP registers
+     - the tree builder, with ``aclk`` delayed at its root
+     - their pins
+
+A trunk or group root that is not a sink of the tree builder's ``clk`` tree
+is held off it while the tree is built, since as a sink it stretches the
+macro tree across the strip and delays the southern pins. Once the tree is
+built, each feed is moved to the net of the ``clk`` tree whose arrival, plus
+the branch's own delay, meets its target, and made up to it with
+sg13g2_buf_16 stages. The northern partitions' target is the southern pins'
+arrival. Their trunk is about 3.0 mm and cannot reach it, so the southern
+pins are delayed by buffers to the northern trunk's arrival instead. The
+target of the register branches is the median latency of the strip's
+registers. A feed more than 150 um from its net goes through a relay
+buffer beside that net. The reset and leaf steps then follow.
+
+- ``aclk`` serves only the strip, so its tree is about 1.8 ns shorter than
   the ``clk`` tree. The pair is synchronous, so ``aclk`` is delayed at its
-  root by a chain of the tree's own buffer (sg13g2_buf_16) until its mean
-  latency at the registers equals that of ``clk``.
+  root by a chain of sg13g2_buf_16 until its mean latency at the registers
+  equals that of ``clk``.
 - A leaf cluster whose mean latency is more than 0.25 ns below the median is
   delayed by buffers in front of its leaf driver.
+- The channel groups' registers are sparse, and the tree builder's lowest
+  level drove some of them over 900 um. A leaf net with more than 150 ps of
+  slew at the slow corner moves the far half of its registers to a buffer of
+  its own. No clock driver has more than eight loads.
 
-Measured after the tree (slow corner, placement parasitics), the partition
-pins see 2.46 ns, the top's registers 4.0 to 4.6 ns, and ``aclk`` averages
-4.302 ns against 4.300 ns for ``clk``. The figures across both levels are
-measured on the final layout by ``make check-clock``.
+The figures after the tree and at global route are in
+``runs/top_clock_tree.rst``, and those across both levels on the final
+layout come from ``make check-clock``.
+
+Reset trees
+~~~~~~~~~~~
+
+The core reset reaches about 4,250 registers of the top from one gate, and
+the AXI4-Lite reset 65. Before the placed design is resized, each reset
+net with more than 64 register loads is rebuilt as a tree of fanout eight
+and least depth (``flow/lmap_top/reset_tree.tcl``). The loads are split by
+halving the largest group across its longer side, each buffer stands on the
+load nearest its group's centre, and a leaf drives at most seven loads, so
+that a diode from antenna repair keeps it within the fanout limit. Leaves
+are sg13g2_buf_4 and the levels above sg13g2_buf_8. Recovery and removal
+are timed at every corner by signoff.
 
 Timing budgets
 --------------

@@ -170,14 +170,59 @@ proc eco_clock_balance {round window} {
       break
     }
   }
-  utl::info FLW 883 [format "round %d: %d clock delay stages in %d groups; window %.2f ns below %.3f ns, %d groups still early, %d later than %.3f ns (latest %.3f ns)" \
+  utl::info FLW 883 [format "round %s: %d clock delay stages in %d groups; window %.2f ns below %.3f ns, %d groups still early, %d later than %.3f ns (latest %.3f ns)" \
     $round $added [dict size $stages] $window $latest $early $outliers $latest [lindex $lasts end]]
 }
 
+# Buffers that insert_buffer adds leave their new net a signal net, so every
+# net below a clock net through a buffer, an inverter or a clock gate is
+# marked a clock net before the clock steps look for theirs.
+proc clock_mark_nets {} {
+  set block [ord::get_db_block]
+  foreach port {clk aclk tck} {
+    [[$block findBTerm $port] getNet] setSigType CLOCK
+  }
+  set queue {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend queue $net
+    }
+  }
+  set marked 0
+  while {[llength $queue] > 0} {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]
+          && ![string match sg13g2_*lgcp_* $master]} {
+        continue
+      }
+      if {[string match sg13g2_*lgcp_* $master] && [[$iterm getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        set below [$output getNet]
+        if {[$output isOutputSignal] && $below ne "NULL" && [$below getSigType] ne "CLOCK"} {
+          $below setSigType CLOCK
+          lappend queue $below
+          incr marked
+        }
+      }
+    }
+  }
+  utl::info FLW 887 "$marked nets below the clock roots marked as clock nets"
+}
+
 # The kit's fanout limit of 8 binds clock drivers too, and the tree builder
-# leaves one over it now and then (tck's root drove 16). The loads beyond
-# eight, taken from the far end, move to a buffer of their own beside them.
+# leaves one over it now and then (tck's root drove 16). The far loads move
+# to a buffer of their own beside them, leaving seven and the new buffer.
 proc eco_clock_fanout {round} {
+  clock_mark_nets
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set count 0
@@ -202,7 +247,7 @@ proc eco_clock_fanout {round} {
       lassign [$load getAvgXY] found x y
       list $load [expr {abs($x - $dx) + abs($y - $dy)}]
     }]]
-    set moved [lmap pair [lrange $far 0 end-8] { lindex $pair 0 }]
+    set moved [lmap pair [lrange $far 0 end-7] { lindex $pair 0 }]
     set sx 0
     set sy 0
     set pins {}
@@ -210,7 +255,7 @@ proc eco_clock_fanout {round} {
       lassign [$iterm getAvgXY] found x y
       set sx [expr {$sx + $x}]
       set sy [expr {$sy + $y}]
-      lappend pins [get_pins [string map {"[" "\\[" "]" "\\]"} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
     set n [llength $moved]
     insert_buffer -net [get_nets [$net getName]] -load_pins $pins -buffer_cell $::env(LMAP_CLOCK_BUFFER) \
@@ -225,7 +270,8 @@ proc eco_clock_fanout {round} {
 # Clock pins must see at most 150 ps of slew at the typical corner, which is
 # about 190 ps at the slow one. A slow leaf gets the tree's buffer as its
 # driver, and if it already has it, its far half moves to a buffer of its own.
-proc eco_clock_slew {round limit} {
+proc eco_clock_slew {round limit {leaves_only 0}} {
+  clock_mark_nets
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set resized 0
@@ -242,9 +288,12 @@ proc eco_clock_slew {round limit} {
         set driver $iterm
         continue
       }
-      set name [string map {"[" "\\[" "]" "\\]"} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+      set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
       set pin [get_pins -quiet $name]
       if {$pin eq ""} {
+        continue
+      }
+      if {$leaves_only && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
         continue
       }
       lappend loads [list $iterm $pin]
@@ -255,7 +304,7 @@ proc eco_clock_slew {round limit} {
     }
     set inst [$driver getInst]
     if {[[$inst getMaster] getName] ne $::env(LMAP_CLOCK_BUFFER) && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      replace_cell [get_cells [string map {"[" "\\[" "]" "\\]"} [$inst getName]]] $::env(LMAP_CLOCK_BUFFER)
+      replace_cell [get_cells [$inst getName]] $::env(LMAP_CLOCK_BUFFER)
       eco_unroute [lmap iterm [$inst getITerms] { $iterm getNet }]
       incr resized
       continue
@@ -283,6 +332,6 @@ proc eco_clock_slew {round limit} {
     eco_unroute [list $net [[lindex [lindex $moved 0] 4] getNet]]
     incr split
   }
-  utl::info FLW 885 [format "round %d: clock slew over %.3f ns mended by %d resized and %d split drivers" \
+  utl::info FLW 885 [format "round %s: clock slew over %.3f ns mended by %d resized and %d split drivers" \
     $round $limit $resized $split]
 }

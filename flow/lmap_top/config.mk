@@ -64,6 +64,10 @@ export POST_PDN_TCL = $(LMAP_FLOW)/lmap_top/bridges.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
+export PRE_RESIZE_TCL = $(LMAP_FLOW)/lmap_top/reset_tree.tcl
+export POST_RESIZE_TCL = $(LMAP_FLOW)/lmap_top/post_resize.tcl
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
 
 # scan chains: two on clk, one on aclk, one on tck
 export POST_GLOBAL_PLACE_TCL = $(LMAP_FLOW)/common/scan_stitch.tcl

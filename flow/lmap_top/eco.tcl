@@ -26,45 +26,6 @@ proc eco_report {stage corners} {
 
 source $::env(LMAP_FLOW)/lmap_top/clock_repair.tcl
 
-# The flow buffered the reset trees as chains of sg13g2_buf_1 with seven or
-# eight flops on each, up to eleven deep, and recovery at the far counters
-# came out over a nanosecond short. Every buffer of a reset tree is sized up
-# to sg13g2_buf_4 before timing repair, which then has little left to do.
-proc eco_reset_trees {} {
-  set block [ord::get_db_block]
-  set nets {}
-  foreach inst [$block getInsts] {
-    set iterm [$inst findITerm RESET_B]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend nets [$iterm getNet]
-    }
-  }
-  set seen [dict create]
-  set resized 0
-  while {[llength $nets] > 0} {
-    set net [lindex $nets end]
-    set nets [lrange $nets 0 end-1]
-    if {[dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {![$iterm isOutputSignal] || ![string match sg13g2_buf_* $master]} {
-        continue
-      }
-      if {$master in {sg13g2_buf_1 sg13g2_buf_2}} {
-        replace_cell [get_cells [string map {"[" "\\[" "]" "\\]"} [$inst getName]]] sg13g2_buf_4
-        eco_unroute [lmap iterm [$inst getITerms] { $iterm getNet }]
-        incr resized
-      }
-      lappend nets [[$inst findITerm A] getNet]
-    }
-  }
-  utl::info FLW 887 "reset trees: [dict size $seen] nets, $resized buffers sized up to sg13g2_buf_4"
-}
-
 # One round: repair on the parasitics at hand, then legalize the new and
 # resized cells only and route every net on them again.
 proc eco_round {round setup_margin} {
@@ -83,9 +44,6 @@ proc eco_round {round setup_margin} {
   eco_clock_slew $round 0.19
   eco_clock_balance $round 0.70
   eco_report "round $round clocks" $::env(CORNERS)
-  if {$round == 1} {
-    eco_reset_trees
-  }
   log_cmd repair_design -slew_margin 20 -cap_margin 20
   log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_buffer_removal
   log_cmd repair_timing -hold -hold_margin 0.05 -setup_margin 0.05 -skip_buffer_removal

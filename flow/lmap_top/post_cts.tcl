@@ -9,6 +9,25 @@ source $::env(LMAP_FLOW)/lmap_top/clock_repair.tcl
 clock_partition_drivers cts
 estimate_parasitics -placement
 
+source $::env(LMAP_FLOW)/lmap_top/clock_feeds.tcl
+lmap_margin_leaves clk_margin_west_root
+lmap_margin_leaves clk_margin_east_root
+set feeds {clk_part_trunk_0 clk_trunk_west_0 clk_trunk_east_0 clk_margin_west_root clk_margin_east_root}
+estimate_parasitics -placement
+lmap_tap_feeds [lrange $feeds 0 0] [lmap_partition_mean {u_part0 u_part1}] $feeds
+lmap_lift_partitions {u_part0 u_part1} $::lmap_feed_mean
+lmap_tap_feeds [lrange $feeds 1 end] [lmap_strip_median [lindex $::env(LMAP_PARTITION_PLACES) 2]] $feeds 1200.0
+
+# The channel groups' registers are sparse, and the tree builder's lowest
+# level drove some of them over 900 um of the channel. The far half of such a
+# leaf net gets a buffer of its own, with 40 ps left for routing below the
+# 190 ps that the typical corner's 150 ps comes to here. Only register loads
+# are moved, since a split above a buffer delays a whole subtree.
+eco_clock_fanout cts
+eco_clock_slew cts 0.15 1
+eco_clock_slew cts_again 0.15 1
+estimate_parasitics -placement
+
 proc lmap_mean_latency {clock} {
   set sum 0.0
   set count 0
