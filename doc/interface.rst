@@ -362,6 +362,41 @@ partition's flops and is released by the top in step with its own logic.
      - 2, 2
      - scan chains, stitched by the flow (``scan_out`` tied low in the RTL)
 
+Outputs in every cycle
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every output is driven in every cycle, and a bus's valid output says which
+cycles carry a transfer. The top's ``sdh_out`` and ``trib_out`` pins show
+the partition's values one cycle later, through its port registers, so the
+table holds for them as well.
+
+.. list-table:: Partition outputs by cycle
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - outputs
+     - with the bus's valid output high
+     - with it low
+   * - ``sdh_out_payload``, ``sdh_out_start``, ``sdh_out_data``
+     - the answered slot as in section "Transmit", the bits of a container
+       byte as in `Container framing <framing.rst>`__, section
+       "Transmitted values" (R and O bits 0), and data 0 with payload and
+       start low in every other slot
+     - 0
+   * - ``trib_out_channel``, ``trib_out_data``, ``trib_out_wait``
+     - the byte, its channel and its wait
+     - no byte, and no defined value outside reset
+   * - ``evt_map_channel``, ``evt_map_kind``, ``evt_demap_channel``,
+       ``evt_demap_kind``
+     - the opportunity's channel and kind
+     - no defined value
+   * - ``bist_pass_out``, ``bist_fail``
+     - (no valid output) defined in every cycle, as in section "Memory BIST"
+     -
+
+During reset the outputs hold the values given in section "Ports during
+reset".
+
 SDH lanes
 ---------
 

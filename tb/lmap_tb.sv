@@ -318,6 +318,15 @@ module lmap_tb;
       else fail($sformatf("lane %0d answered without a request ten cycles before", k));
   end
 
+  // a cycle without an answer carries nothing on the other sdh_out pins
+  for (genvar k = 0; k < 4; k++) begin : g_idle_answer
+    idle_answer: assert property (@(posedge clk) disable iff (!judging)
+                                  sdh_out_valid[k] !== 1'b1
+                                  |-> {sdh_out_payload[k], sdh_out_start[k], sdh_out_data[8*k +: 8]} === 10'h000)
+      else fail($sformatf("lane %0d gives payload %b start %b data %02h without an answer", k, sdh_out_payload[k],
+                          sdh_out_start[k], sdh_out_data[8*k +: 8]));
+  end
+
   // Partitions 0 and 3 are given the same lane, sources and settings in some runs. Identical
   // partitions must then send the same bytes in the same cycles. Between bytes the other trib_out
   // pins carry nothing defined, so they are compared only with a byte.
