@@ -1,0 +1,148 @@
+Partition mutant survivors
+==========================
+
+The partition's mutants check stood at 25 of 30 against a bar of 26, with
+control at 16 of 20 (second pass, bench of commit e26de06). The survivors
+were 11 (``answer_channel`` unreset), 18 (``increment`` unreset), 22
+(``fetch_valid`` unreset), 24 (an integral bit inverted at its flop) and 29
+(bit 2 of the constant in ``frame ? 7'd0 : next_tug_column``). Three ways of
+raising the figure were tried, each with ``signoff run
+signoff/lmap_part.toml`` at 3 threads. None of them moved it.
+
+Outputs in every cycle
+----------------------
+
+``doc/interface.rst`` now gives, in section "Outputs in every cycle", what
+each partition output carries with its bus's valid output high and low. In
+a cycle with ``sdh_out_valid`` low, ``sdh_out_payload``, ``sdh_out_start``
+and ``sdh_out_data`` are 0. ``trib_out_channel``, ``trib_out_data``,
+``trib_out_wait`` and the event channels and kinds have no defined value
+without their valid output, because they follow the arbiter, the store and
+the byte kind of idle slots. The bench checks the ``sdh_out`` rule at the
+top's pins in every cycle after reset (``g_idle_answer`` in
+``tb/lmap_tb.sv``). The check was seen to fail on a scratch copy of the
+mapper that drove ``sdh_out_data`` without an answer::
+
+    bench: lane 0 gives payload 0 start 0 data 01 without an answer
+
+To see whether any check on the present stimuli could catch a survivor, the
+partition's output pins (all four partitions, every output) were printed in
+every cycle of all 12 runs, for the design without a mutant and for each
+survivor of the ``--only mutants`` draw (11, 18, 22, 24, 28 and 32, where
+28 is the TUG-3 constant). No survivor changes any output in any cycle. For
+the TUG-3 constant this follows from the RTL: ``sdh_out_frame`` forces
+column 0, which is overhead, so only the frame slot's ``slot_column`` moves
+(2 instead of 126 in a TUG-3 group). In a DS3 the two columns differ in
+their information count, control mask and first-control flag, which
+``sdh_out_data``, the bit counts and the decisions take only with a send,
+and the frame slot has none. Neither column holds an opportunity, so
+``evt_map_kind`` does not move either.
+
+Proof time
+----------
+
+With ``patience = 10`` in ``signoff/lmap_part.toml`` the proofs ran with the
+same limits as without it (``prlimit --cpu=20`` for the proof, ``--cpu=14``
+for the spread analysis), and the bench runs kept their limits (15 s for
+``test=e4``). The verdicts were the same. The proof's own logs show
+differences for 22 and for 32, so no longer limit would replace them::
+
+    proof22.log: Output 0 of miter "proof_proof_miter" was asserted in frame 25.
+    spread32.log: Output 0 of miter "spread" was asserted in frame 61.
+
+The key was taken out again.
+
+Increment after reset
+---------------------
+
+Survivor 18 can only show if a channel's NCO runs before the filter has
+written that channel's increment after reset. The first increment of
+channel c is in use from cycle 16 (c + 1) after reset, 192 at the latest.
+An NCO starts once the fill reaches the target, which needs the bytes below
+from the first start byte on, at one lane slot in 12 (C-3) or 4 (C-4) and
+9,720 slots in 16,625 cycles (``lmap_model.framing``):
+
+.. list-table:: Earliest NCO start after a channel's start byte
+   :header-rows: 1
+
+   * - rate
+     - target (bits)
+     - container bytes
+     - lane slots
+     - cycles, at least
+   * - DS3
+     - 256
+     - 37
+     - 432
+     - 739
+   * - E3
+     - 256
+     - 45
+     - 528
+     - 903
+   * - E4
+     - 1024
+     - 138
+     - 548
+     - 937
+
+No legal traffic lets the unreset value reach a carry, so no test was
+written for it. In ``test=reset_core`` the first byte after a core reset
+leaves 13,822 cycles after the release.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - bench
+     - partition mutants
+     - control
+     - mutants check
+   * - second pass (``signoff_second_pass.rst``)
+     - e26de06
+     - 25 of 30
+     - 16 of 20
+     -
+   * - ``--only mutants``
+     - 037e543
+     - 24 of 30
+     - 16 of 20
+     - 681 s
+   * - ``--only mutants``, ``patience = 10``
+     - 037e543
+     - 24 of 30
+     - 16 of 20
+     - 627 s
+   * - function groups
+     - fd42bd1
+     - 25 of 30
+     - 16 of 20
+     - 776 s
+   * - function groups, ``patience = 10``
+     - fd42bd1
+     - 25 of 30
+     - 16 of 20
+     - 740 s
+
+"Function groups" is ``--only lock,design,bench,coverage,mutants``, as in
+CI. The two runs of ``--only mutants`` drew another set: 31 (a constant of
+``target_reached``) was proved equivalent, and its replacement 32
+(``position_tug`` unreset) survived beside the same five, which gives 24 of
+30. The runs with the function groups drew the set of the second pass. With
+the new bench, bench and coverage passed at both levels, and the top's
+mutants check passed at 27 of 30 (control 19 of 20), as before.
+
+Not done
+--------
+
+The unreset survivors (11, 22 and 32) differ only after a reset that spans
+no clock edge. In a trace with ``test_mode`` high and a 1 ns ``rst_n`` pulse
+between edges, 11 showed on ``trib_out_channel`` and 32 on
+``evt_map_channel``, both with their valid output low, and 22 answered a
+request made before the pulse. ``test_mode`` is static and capture is timed
+at 40 ns, so no bench run does this, and the case belongs to the scan
+patterns of the netlist. Gate-level simulation was not run with the new
+check.
