@@ -65,7 +65,8 @@ Sizes quoted in the fixes are those of the
        leave reset in one cycle. A channel stays disabled until its shadow
        entry has been written.
      - ``+test=reset_core``, ``signoff slack`` (recovery and removal at the
-       partition pins)
+       partition pins and at every register, on the reset trees that the
+       top's flow builds at placement, ``runs/top_clock_tree.rst``)
    * - DR-5
      - Case analysis held the MBIST controls ("idle" in ``func``, "BIST
        selected" in ``mbist``), which are registers that change while
@@ -145,8 +146,9 @@ Sizes quoted in the fixes are those of the
      - The core is sized from the scan-inserted area plus the growth
        measured on the first placed run, so that the routed partition reads
        52% (about 1,450 by 1,035 um).
-     - flow run (floorplan sizing), ``make check-floorplan`` (utilization),
-       ``signoff placement``
+     - flow run (floorplan sizing, and ``scripts/floorplan.py`` stops the
+       flow when the frozen outline no longer gives 52% +- 1.5% routed),
+       ``make check-floorplan`` (utilization), ``signoff placement``
    * - DR-13
      - The top's only north-south conductors were TopMetal1 in the three
        30 um columns. At about 13 um of TopMetal1 a net in each, the 1.1%
@@ -191,7 +193,8 @@ Sizes quoted in the fixes are those of the
      - serious
      - Each byte's wait from its carry to ``trib_out`` is sent on the new
        ``trib_out_wait`` sideband, which the line interface subtracts.
-     - ``+test=ramp`` (phase after removal of the wait), ``+test=workload``
+     - ``+test=ramp`` (phase after removal of the wait, compared with the
+       reference model's step response in every window), ``+test=workload``
    * - DR-17
      - The march read each word in the same cycle as the other port wrote
        the word before it in the element's order. A write that also forces

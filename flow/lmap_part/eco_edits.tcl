@@ -87,11 +87,13 @@ foreach pin {u_demap_store.u_macro/A_MEN u_demap_store.u_macro/B_MEN} {
 set driver [get_cells -of_objects [get_pins -of_objects [get_nets [eco_net u_demap_store.u_macro/B_BIST_ADDR[5]]] -filter "direction==output"]]
 eco_resize [get_full_name $driver] sg13g2_buf_4
 
-# delay cells, their delay at the fast corner and their cost at the slow one
+# delay cells, their delay at the fast corner and their cost at the slow one;
+# a plain buffer serves where setup leaves no room for the smallest delay cell
 set ::hold_margin 0.05
 set ::setup_guard 0.1
 set ::delays {sg13g2_dlygate4sd1_1 0.07 sg13g2_dlygate4sd2_1 0.10 sg13g2_dlygate4sd3_1 0.21}
-set ::slow_cost {sg13g2_dlygate4sd1_1 0.25 sg13g2_dlygate4sd2_1 0.36 sg13g2_dlygate4sd3_1 0.68}
+set ::hold_cells [concat {sg13g2_buf_1 0.03} $::delays]
+set ::slow_cost {sg13g2_buf_1 0.10 sg13g2_dlygate4sd1_1 0.25 sg13g2_dlygate4sd2_1 0.36 sg13g2_dlygate4sd3_1 0.68}
 
 # recovery at the slow corner
 # The flow's hold repair leaves full-size delay cells on reset branches, where
@@ -195,7 +197,7 @@ proc eco_repair_hold {} {
         set room [expr {min($room, [eco_slack max slow $load] - $::setup_guard)}]
       }
       set choice ""
-      foreach {cell delay} $::delays {
+      foreach {cell delay} $::hold_cells {
         if {[dict get $::slow_cost $cell] > $room} {
           break
         }
@@ -212,7 +214,7 @@ proc eco_repair_hold {} {
 
       set inst [eco_insert $choice $net $loads eco_hold]
       incr count
-      set sizes [dict keys $::delays]
+      set sizes [dict keys $::hold_cells]
       set index [lsearch $sizes $choice]
       while {$index > 0} {
         set worst 1e3

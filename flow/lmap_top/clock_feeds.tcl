@@ -169,6 +169,9 @@ proc lmap_tap_feeds {feeds target skip {reach 900.0}} {
       estimate_parasitics -placement
     }
     set sinks [lmap_feed_sinks $feed]
+    if {[llength $sinks] == 0} {
+      utl::error FLW 877 "$name feeds no clock pin"
+    }
     lassign [[$feed findITerm A] getAvgXY] found fx fy
     set fx [expr {$fx / double($dbu)}]
     set fy [expr {$fy / double($dbu)}]

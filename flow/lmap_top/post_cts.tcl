@@ -10,9 +10,13 @@ clock_partition_drivers cts
 estimate_parasitics -placement
 
 source $::env(LMAP_FLOW)/lmap_top/clock_feeds.tcl
-lmap_margin_leaves clk_margin_west_root
-lmap_margin_leaves clk_margin_east_root
-set feeds {clk_part_trunk_0 clk_trunk_west_0 clk_trunk_east_0 clk_margin_west_root clk_margin_east_root}
+set feeds {clk_part_trunk_0 clk_trunk_west_0 clk_trunk_east_0}
+foreach root {clk_margin_west_root clk_margin_east_root} {
+  if {[[ord::get_db_block] findInst $root] ne "NULL"} {
+    lmap_margin_leaves $root
+    lappend feeds $root
+  }
+}
 estimate_parasitics -placement
 lmap_tap_feeds [lrange $feeds 0 0] [lmap_partition_mean {u_part0 u_part1}] $feeds
 lmap_lift_partitions {u_part0 u_part1} $::lmap_feed_mean

@@ -67,8 +67,13 @@ foreach iterm [$clock_net getITerms] {
 # post_cts.tcl.
 set root_y [expr {$strip_top - 12.0}]
 set hold_net [lmap_clock_net clk_margin_hold]
-lmap_clock_buffer clk_margin_west_root 10.0 $root_y $hold_net $group_net(margin_west)
-lmap_clock_buffer clk_margin_east_root [expr {$die_width - 24.0}] $root_y $hold_net $group_net(margin_east)
+foreach side {west east} x [list 10.0 [expr {$die_width - 24.0}]] {
+  if {$moved(margin_$side) > 0} {
+    lmap_clock_buffer clk_margin_${side}_root $x $root_y $hold_net $group_net(margin_$side)
+  } else {
+    odb::dbNet_destroy $group_net(margin_$side)
+  }
+}
 
 # a trunk of repeaters up the vertical channel for each channel group, its
 # feed a sink of the clk net at the channel's foot, and one driver a net so

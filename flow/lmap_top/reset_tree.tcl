@@ -2,8 +2,8 @@
 # placer's and the resizer's buffering strings it into chains up to 13 buffers
 # deep, whose long nets break the slew limit. Each reset net with more than
 # 64 register loads is rebuilt here as a tree, before the resizer runs: the
-# loads are split by halving the largest group across its longer side into as
-# few groups as a tree of fanout eight and least depth allows, and each buffer
+# loads are cut across their longer side, in proportion, into as few groups
+# as a tree of fanout eight and least depth allows, and each buffer
 # stands on the load nearest to its group's centre, so that it is never placed
 # over a partition. A leaf drives at most seven, leaving room for the diode
 # that antenna repair may add.
@@ -46,26 +46,17 @@ proc reset_loads {net} {
 }
 
 proc reset_split {loads parts} {
-  set groups [list $loads]
-  while {[llength $groups] < $parts} {
-    set largest 0
-    for {set index 1} {$index < [llength $groups]} {incr index} {
-      if {[llength [lindex $groups $index]] > [llength [lindex $groups $largest]]} {
-        set largest $index
-      }
-    }
-    set group [lindex $groups $largest]
-    if {[llength $group] < 2} {
-      break
-    }
-    set xs [lsort -integer [lmap load $group { lindex $load 1 }]]
-    set ys [lsort -integer [lmap load $group { lindex $load 2 }]]
-    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
-    set sorted [lsort -integer -index $axis [lsort -index 3 $group]]
-    set half [expr {[llength $sorted] / 2}]
-    set groups [lreplace $groups $largest $largest [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+  if {$parts <= 1 || [llength $loads] < 2} {
+    return [list $loads]
   }
-  return $groups
+  set xs [lsort -integer [lmap load $loads { lindex $load 1 }]]
+  set ys [lsort -integer [lmap load $loads { lindex $load 2 }]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis [lsort -index 3 $loads]]
+  set first [expr {($parts + 1) / 2}]
+  set cut [expr {int(round([llength $sorted] * double($first) / $parts))}]
+  return [concat [reset_split [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+    [reset_split [lrange $sorted $cut end] [expr {$parts - $first}]]]
 }
 
 proc reset_build {net loads level name} {
