@@ -136,7 +136,7 @@ proc lmap_feed_connect {name net_name} {
   }
   if {$relay eq "NULL"} {
     set relay [odb::dbInst_create $block [[ord::get_db] findMaster $::env(LMAP_CLOCK_BUFFER)] ${name}_relay]
-    set relay_net [odb::dbNet_create $block ${name}_relay]
+    set relay_net [odb::dbNet_create $block ${name}_relay_net]
     $relay_net setSigType CLOCK
     [$relay findITerm X] connect $relay_net
     [$feed findITerm A] disconnect
@@ -263,7 +263,7 @@ proc lmap_margin_leaves {root} {
       set sx [expr {$sx + [lindex $entry 1]}]
       set sy [expr {$sy + [lindex $entry 2]}]
     }
-    set leaf_net [odb::dbNet_create $block ${root}_leaf_$leaves]
+    set leaf_net [odb::dbNet_create $block ${root}_leaf_${leaves}_net]
     $leaf_net setSigType CLOCK
     set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $::env(LMAP_CLOCK_BUFFER)] ${root}_leaf_$leaves]
     $leaf setLocation [expr {int($sx / [llength $chunk])}] [expr {int($sy / [llength $chunk])}]

@@ -87,7 +87,7 @@ foreach side {west east} offset {-8.0 4.0} {
     if {$stage == $repeaters} {
       set output $group_net(channel_$side)
     } else {
-      set output [lmap_clock_net clk_trunk_${side}_$stage]
+      set output [lmap_clock_net clk_trunk_${side}_${stage}_net]
     }
     lmap_clock_buffer clk_trunk_${side}_$stage [expr {$junction_x + $offset}] $y $input $output
     set input $output
@@ -121,7 +121,7 @@ proc lmap_trunk_places {points step} {
 proc lmap_trunk {name places input} {
   set last [expr {[llength $places] - 1}]
   for {set stage 0} {$stage <= $last} {incr stage} {
-    set output [lmap_clock_net ${name}_$stage]
+    set output [lmap_clock_net ${name}_${stage}_net]
     lassign [lindex $places $stage] x y
     lmap_clock_buffer ${name}_$stage $x $y $input $output
     set input $output

@@ -6,7 +6,8 @@
 # as a tree of fanout eight and least depth allows, and each buffer
 # stands on the load nearest to its group's centre, so that it is never placed
 # over a partition. A leaf drives at most seven, leaving room for the diode
-# that antenna repair may add.
+# that antenna repair may add. Nets take a suffix, since a net named as an
+# instance breaks the written netlist.
 proc reset_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -95,7 +96,7 @@ proc reset_build {net loads level name} {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${name}_${level}_$index]
     $buffer setLocation [expr {int([lindex $spot 1])}] [expr {int([lindex $spot 2])}]
     $buffer setPlacementStatus PLACED
-    set below [odb::dbNet_create $block ${name}_${level}_$index]
+    set below [odb::dbNet_create $block ${name}_${level}_${index}_net]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $below
     incr ::reset_buffers
