@@ -909,13 +909,19 @@ module lmap_tb;
     return core_quiet_from >= 0 && at >= core_quiet_from && (core_quiet_to < 0 || at <= core_quiet_to);
   endfunction
 
+  // This block keeps its own count of clk edges. Reading cycle here would race
+  // with its increment, and an order in which this block runs first judges every
+  // request against the window one cycle late.
+  longint quiet_cycle = 0;
+
   always @(posedge clk) begin
+    quiet_cycle++;
     for (int k = 0; k < parts; k++) begin
-      request_in_reset[k][int'((cycle - 1) % 16)] = sdh_out_request[k] && core_quiet(cycle - 1);
-      if (cycle > 11 && request_in_reset[k][int'((cycle - 11) % 16)] && sdh_out_valid[k])
+      request_in_reset[k][int'((quiet_cycle - 1) % 16)] = sdh_out_request[k] && core_quiet(quiet_cycle - 1);
+      if (quiet_cycle > 11 && request_in_reset[k][int'((quiet_cycle - 11) % 16)] && sdh_out_valid[k])
         fail($sformatf("lane %0d answered a request made while rst_n held the partitions", k));
     end
-    if (core_quiet(cycle - 1)) begin
+    if (core_quiet(quiet_cycle - 1)) begin
       if (trib_out_valid !== '0 || trib_out_channel !== '0 || trib_out_data !== '0 || trib_out_wait !== '0)
         fail("trib_out not quiet during rst_n");
       if (sdh_out_valid !== '0 || sdh_out_payload !== '0 || sdh_out_start !== '0 || sdh_out_data !== '0)

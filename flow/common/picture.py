@@ -11,5 +11,6 @@ view.load_layer_props(layers)
 view.set_config("text-visible", "false")
 view.max_hier()
 view.zoom_fit()
-view.save_image_with_options(png, 2400, 1600, 0, 0, 0, pya.DBox(), False)
+size = [int(value) for value in globals().get("size", "2400x1600").split("x")]
+view.save_image_with_options(png, size[0], size[1], 0, 0, 0, pya.DBox(), False)
 print("picture written to " + png)

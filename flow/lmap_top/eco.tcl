@@ -25,6 +25,7 @@ proc eco_report {stage corners} {
 }
 
 source $::env(LMAP_FLOW)/lmap_top/clock_repair.tcl
+source $::env(LMAP_FLOW)/lmap_top/port_buffers.tcl
 
 # One round: repair on the parasitics at hand, then legalize the new and
 # resized cells only and route every net on them again.
@@ -42,8 +43,11 @@ proc eco_round {round setup_margin} {
   clock_partition_drivers eco$round
   eco_clock_fanout $round
   eco_clock_slew $round 0.19
-  eco_clock_balance $round 0.70
+  eco_clock_balance $round 0.50
   eco_report "round $round clocks" $::env(CORNERS)
+  if {$round == 1} {
+    eco_port_buffers
+  }
   log_cmd repair_design -slew_margin 20 -cap_margin 20
   log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_buffer_removal
   log_cmd repair_timing -hold -hold_margin 0.05 -setup_margin 0.05 -skip_buffer_removal
