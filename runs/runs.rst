@@ -112,6 +112,26 @@ utilization. A dash marks a figure the stage does not give.
      - 0 (KLayout)
      - 24,112
      - 53.0%
+   * - rebuilt with the two-cycle march, frozen outline, to 6_final
+     - 606e7f9
+     - 6_final
+     - +0.36 (worst slack)
+     - 0
+     - -
+     - 0
+     - 0
+     - -
+     - -
+   * - ECO, a buffer for tight holds, signoff
+     - c68c478
+     - signoff
+     - +0.119
+     - 0
+     - +0.011 (fast)
+     - -
+     - 0 (KLayout)
+     - 24,008
+     - 52.9%
 
 .. list-table:: Top ``lmap_top``
    :header-rows: 1
@@ -286,6 +306,46 @@ utilization. A dash marks a figure the stage does not give.
      - 0 (KLayout)
      - 23,380
      - -
+   * - planned clock trunk and reset trees, global route
+     - c68c478
+     - 5_1_grt
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - -
+   * - the same, routed
+     - c68c478
+     - 6_final
+     - -0.20 (worst slack)
+     - -0.50
+     - -
+     - 0
+     - 0
+     - -
+     - -
+   * - two-round ECO (balance window 0.70 ns), signoff
+     - 2832f42
+     - signoff
+     - -0.263
+     - -0.70
+     - +0.051
+     - -
+     - 0 (KLayout)
+     - 23,139
+     - -
+   * - two-round ECO (balance window 0.50 ns, port buffers), signoff
+     - c7e03a5
+     - signoff
+     - -0.280
+     - -0.72
+     - +0.051
+     - -
+     - 0 (KLayout)
+     - 23,204
+     - -
 
 Records of the runs that decided something:
 
@@ -298,3 +358,7 @@ Records of the runs that decided something:
 - ``signoff_first_pass.rst``: the first signoff runs of both levels in every mode, and the own checks.
 - ``top_grid.rst``: the top's power grid fed from its taps, and the global routes it took.
 - ``signoff_second_pass.rst``: the second signoff runs, the top's rebuilt layout and its two-round ECO, and the own checks.
+- ``mbist_coupling.rst``: the neighbouring-word coupling fault and the two-cycle march.
+- ``part_mutants.rst``: the partition's mutant survivors and the three attempts on them.
+- ``top_clock_tree.rst``: the top's planned clock trunk and reset trees, and the late port registers.
+- ``signoff_third_pass.rst``: both levels rebuilt with the last RTL changes, their signoff runs and the own checks.

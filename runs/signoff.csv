@@ -4,33 +4,33 @@ lmap_part,bench_sdh_in_pct,58.466
 lmap_part,bench_sdh_out_pct,58.466
 lmap_part,bench_trib_in_pct,50.454
 lmap_part,bench_trib_out_pct,50.514
-lmap_part,cell_area_um2,438836
+lmap_part,cell_area_um2,437430
 lmap_part,core_area_um2,1.19136e+06
 lmap_part,die_area_um2,1.20629e+06
 lmap_part,excepted_endpoints,0
 lmap_part,exceptions,6
-lmap_part,hold_slack_ns,0.038263
+lmap_part,hold_slack_ns,0.011165
 lmap_part,period_ns,7.518
-lmap_part,power_mw,47.1054
-lmap_part,setup_slack_ns,0.063196
-lmap_part,synth_cells,20788
-lmap_part,timed_endpoints,44700
-lmap_part,wire_length_um,1.12563e+06
+lmap_part,power_mw,47.1792
+lmap_part,setup_slack_ns,0.118508
+lmap_part,synth_cells,20814
+lmap_part,timed_endpoints,44604
+lmap_part,wire_length_um,1.11664e+06
 lmap_top,bench_cycles,54585
 lmap_top,bench_sdh_in_pct,58.466
 lmap_top,bench_sdh_out_pct,58.466
 lmap_top,bench_trib_in_pct,50.454
 lmap_top,bench_trib_out_pct,50.514
-lmap_top,cell_area_um2,541912
+lmap_top,cell_area_um2,542838
 lmap_top,core_area_um2,6.09617e+06
 lmap_top,die_area_um2,6.12858e+06
-lmap_top,excepted_endpoints,17940
+lmap_top,excepted_endpoints,17920
 lmap_top,exceptions,12
-lmap_top,hold_slack_ns,0.046379
+lmap_top,hold_slack_ns,0.05073
 lmap_top,max_delays_ns,47.518
 lmap_top,period_ns,7.518
-lmap_top,power_mw,218.508
-lmap_top,setup_slack_ns,-0.171648
-lmap_top,synth_cells,16401
+lmap_top,power_mw,215.406
+lmap_top,setup_slack_ns,-0.280426
+lmap_top,synth_cells,16232
 lmap_top,timed_endpoints,56444
-lmap_top,wire_length_um,2.03001e+06
+lmap_top,wire_length_um,1.96993e+06

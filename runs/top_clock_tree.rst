@@ -100,3 +100,31 @@ of 96cc751 with the new reset trees, 4 threads
 
 Global route had no overflow, with 96 hold endpoints repaired at global
 route, against the several hundred delay cells of the earlier top.
+
+Full build
+----------
+
+The same flow on the rebuilt partitions (``runs/signoff_third_pass.rst``),
+8 threads for routing. At the tree the northern trunk reached 1.94 ns
+against 1.91 ns at the southern pins, so no stage was added in front of
+them, and the channel feeds were tapped at 1.60 and 1.72 ns. On the routed
+layout with the flow's extraction (slow corner, ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - routed, before the ECO
+   * - partition ``clk`` pins
+     - 1.17 (``u_part2``, ``u_part3``) to 1.66 (``u_part0``)
+   * - strip registers
+     - 2.99 to 3.59
+   * - channel registers
+     - 2.92 to 3.21
+   * - worst register clock slew
+     - 0.148 ns
+
+The trunk along the channels came out 0.45 ns faster routed than its
+placement estimate, so the northern pins led the southern ones. The ECO's
+balance step lifted each of them with five stages of sg13g2_buf_16, which
+is the kind of last correction the stage is for.

@@ -12,76 +12,73 @@ distributor, an IEEE 1149.1 TAP and the memory BIST sequencer).
 
 ![Routed top](runs/pictures/lmap_top_route_small.png)
 
-The design is **not signed off**. Both levels are routed to GDS and have
-been through `signoff run` with every check in all four modes. The partition
-ends `SIGNOFF OPEN`: 28 checks pass and only mutants stay open. The top ends
-`SIGNOFF OPEN`: 26 checks pass, and slack, electrical, clocks and levels
-are open. The figures below come from
-the runs named in `runs/runs.rst` and `runs/signoff_second_pass.rst`: the
-partition's ECO layout of commit 4942c7c, signed off at 6f59c55, and the top
-rebuilt and ECO'd at 96cc751, with the RTL frozen at 779eb76.
+The design is **not signed off**. Both levels were rebuilt this pass with
+the last RTL changes and signed off in every mode, as an incremental build
+(`runs/signoff_third_pass.rst`), not yet as a clean-checkout
+`make signoff`. The partition ends `SIGNOFF OPEN`: 28 checks pass and only
+mutants stay open. The top ends `SIGNOFF OPEN`: 28 checks pass, and slack (-0.280 ns at 3 endpoints) and levels are open. The figures below come from
+those runs: the partition's ECO layout built at c68c478, the top's built at
+c68c478 with its ECO at c7e03a5, both signed off at c7e03a5.
 
 ## Targets and results
 
 | target (specification) | required | measured | run |
 |---|---|---|---|
-| core clock at slow (1.08 V, 125 C), setup | slack >= 0 at 7.518 ns | partition +0.063 ns; top -0.172 ns (2 endpoints, `u_part2` to the lane 2 SDH output registers); flat -0.245 ns | signoff of each level; `make check-flat-timing` |
-| hold at every corner | slack >= 0 | partition +0.038 ns; top +0.046 ns; flat +0.045 ns | as above |
+| core clock at slow (1.08 V, 125 C), setup | slack >= 0 at 7.518 ns | partition +0.119 ns; top -0.280 ns (3 endpoints in the distributor's configuration mux); flat -0.280 ns | signoff of each level; `make check-flat-timing` |
+| hold at every corner | slack >= 0 | partition +0.011 ns; top +0.051 ns; flat -0.033 ns (fast) | as above |
+| recovery and removal | slack >= 0 | met at both levels, on reset trees built at placement | signoff slack |
 | AXI 66.5 MHz, TCK 10 MHz, scan shift 25 MHz | slack >= 0 | met in every mode at both levels | signoff slack |
 | port budgets: SDH 3.0 ns, tributary 4.1 ns, AXI4-Lite 7.5 ns | in every functional mode | signoff's sdc, constrained and exceptions pass at both levels | signoff |
-| clock insertion delay, skew | <= 4.6 ns, <= 0.8 ns across levels | 4.771 ns, 1.326 ns: the partitions now lie within 0.40 ns of each other, but the top's northern SDH port registers reach 4.77 ns | `make check-clock` |
-| partition utilization | 52% | 53.0% | partition signoff goals |
+| clock insertion delay, skew | <= 4.6 ns, <= 0.8 ns across levels | insertion 4.141 ns passes; skew 0.933 ns at slow fails (0.409 ns at fast): the ECO lifted the northern partitions 0.5 ns past the southern ones | `make check-clock` |
+| port registers' clock skew, clock slew | <= 0.5 ns; <= 150 ps at typical | 0.198 ns; 126.8 ps | signoff clocks |
+| outline | partition <= 1,230,000 um2, top <= 6,250,000 um2 | 1,206,286 um2 (1,450.56 x 831.60 um, frozen); 6,128,579 um2 (2,991.36 x 2,048.76 um, frozen) | signoff goals |
+| partition utilization | 52% | 52.9% | partition signoff goals |
 | channels between partitions | <= 30 um | 26.46 um horizontal, 29.76 um vertical | `make check-channels` |
-| static IR drop | partition 0.5%, top 1.1% at the workload | partition 0.044%; top 0.87% on VSS (10.4 mV) and 0.74% on VDD with the ten taps as sources and 47.11 mW a partition | signoff ir at each level |
-| straps and vias | < 70% of DC limits at 1.25 x | top 0.637, partition 0.283 of the bound, on the tap-fed analysis | `make check-current-density` |
+| static IR drop | partition 0.5%, top 1.1% at the workload | partition 0.050%; top 0.44% (5.3 mV) with the ten taps as sources and 47.18 mW a partition | signoff ir at each level |
+| straps and vias | < 70% of DC limits at 1.25 x | top 0.559, partition 0.298 of the bound, on the tap-fed analysis | `make check-current-density` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | passes (3,713 shapes) | `make check-tm2-spacing` on the top's GDS |
 | DRC, LVS, antennas | clean | partition clean; top drc, lvs and antennas clean | signoff |
 | tributary throughput | >= 50.4% each way | 50.454% in, 50.514% out | `+test=workload` |
 | SDH lane throughput | >= 58.4% each way | 58.466% in, 58.466% out | `+test=workload` |
-| mutants caught | 26 of 30 (and 14 of 20 in control logic) | partition 25 of 30 (control 16 of 20); top 27 of 30 (control 19 of 20) | signoff mutants |
-| power at the workload | reported | partition 47.11 mW; top 218.5 mW with the partitions | signoff power |
-| placed instances | about 17,000 a partition, 13,000 top | 24,112 a partition (FILTER_ENGINES 1), 23,380 top | the ECO databases |
+| mutants caught | 26 of 30 (and 14 of 20 in control logic) | partition 25 of 30 (control 16 of 20); top 28 of 30 (control 19 of 20) | signoff mutants |
+| power at the workload | reported | partition 47.18 mW; top 215.4 mW with the partitions | signoff power |
+| placed instances | about 17,000 a partition, 13,000 top | 24,008 a partition (FILTER_ENGINES 1), 23,204 top | the ECO databases |
 
 ## Status
 
 Closed: the specification (`doc/`), the reference model, the RTL at full
-size (frozen at 779eb76), the testbench (all twelve runs pass at both
-levels, and coverage passes; the ramp run holds the output phase after a
-container move within 0.75 bit of the model's loop, and the RTL comes
-within 0.26 bit), the constraints of both levels in all four
-modes, synthesis with FILTER_ENGINES set from the count, floorplans and
-grids, scan insertion, clock trees, routing, the ECO stages and GDS of both
-levels, and the project's own checks listed in `runs/signoff_second_pass.rst`.
-The partition passes every signoff check but mutants. The top's grid now
-joins the partitions' supply pins into columns from ring to ring, and its IR
-drop from the ten taps is 0.87% on VSS (10.4 mV) and 0.74% on VDD (`runs/top_grid.rst`). CI runs lock,
-design, bench, coverage and mutants at both levels, the partition to global
-placement with its flow checks, both early checks, the floorplan and
-reset-domain checks and the memory BIST runs on the RTL.
+size with its last changes (the two-cycle march and the counters'
+assertion), the testbench (all twelve runs pass at both levels, and
+coverage passes; the ramp run holds the output phase after a container move
+within 0.75 bit of the model's loop, and the RTL comes within 0.26 bit),
+the constraints of both levels in all four modes, synthesis with
+FILTER_ENGINES set from the count, the frozen outlines, grids, scan
+insertion, the planned clock trunk of the top and its reset trees, routing,
+the ECO stages and GDS of both levels, and the own checks that pass in
+`runs/signoff_third_pass.rst`. CI runs lock, design, bench, coverage and
+mutants at both levels, the partition to global placement with its flow
+checks, both early checks, the floorplan and reset-domain checks and the
+memory BIST runs on the RTL.
 
 Open, each with its figure in `signoff/pending`:
 
-- Top timing after its two-round ECO: -0.172 ns setup at 2 endpoints
-  (`u_part2` to the lane 2 SDH output registers), slew at 17 pins (the worst
-  an antenna diode and a scan input, 4.26 ns against 2.51), capacitance at
-  10 drivers (port registers driving long wires, up to 1,042 fF against 600)
-  and tck's root at a fanout of 9.
-- Top clocks: the northern port registers' branch reaches 4.77 ns, so the
-  port registers' skew is 0.97 ns (limit 0.5), the skew across the levels
-  1.33 ns and the insertion over 4.6 ns; 41 clock pins see up to 339 ps of
-  slew at the typical corner (limit 150). The ECO's clock steps look only at
-  nets the database marks as clocks, and its balance leaves the latest 1% of
-  the groups, which are these registers, alone.
-- Mutants at the partition: 25 of 30 against 26. Two of the five survivors
-  are proved equivalent by `make check-mutant-equiv`, which signoff's own
-  proof leaves undecided at this size; the other three rest on reasoning.
+- Top setup: -0.280 ns at 3 endpoints, inside the strip, from the
+  distributor's slot counter to its configuration data register through 24
+  levels of logic. The ECO's timing repair does not shorten the path, and the
+  RTL was not restructured.
+- `make check-clock`: skew 0.933 ns at the slow corner against 0.8. The
+  ECO's clock balance lifted the northern partitions' pins by five stages
+  each against their views' latency, and the flat timing puts them 0.5 ns
+  after the southern ones. Signoff's own clock checks pass at both levels.
+- `make check-flat-timing`: the same setup path, and -0.033 ns of hold at
+  the fast corner that the per-level runs do not see.
+- Mutants at the partition: 25 of 30 against 26, after three attempts
+  (`runs/part_mutants.rst`): no survivor changes any output in any cycle of
+  the runs.
 - The top's levels check, while the partition's own run is OPEN.
-- The memory BIST's march changed after the layouts above (two cycles a
-  word, so that coupling between neighbouring words fails, DR-17 in
-  `doc/design_review.rst`, `runs/mbist_coupling.rst`). The layouts and the
-  signoff figures are of the old march until both levels are rebuilt.
 - The MBIST run cannot plant a macro fault from the ports, so failing macros
   are simulated only in `make sim-mbist` and `make sim-mbist-netlist`.
+- No clean-checkout `make signoff` has been run on this commit.
 
 The specification's weaknesses found by reasoning are listed in
 `doc/design_review.rst` and `signoff/pending`.
