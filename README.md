@@ -16,9 +16,11 @@ The design is **not signed off**. Both levels were rebuilt this pass with
 the last RTL changes and signed off in every mode, as an incremental build
 (`runs/signoff_third_pass.rst`), not yet as a clean-checkout
 `make signoff`. The partition ends `SIGNOFF OPEN`: 28 checks pass and only
-mutants stay open. The top ends `SIGNOFF OPEN`: 28 checks pass, and slack (-0.280 ns at 3 endpoints) and levels are open. The figures below come from
-those runs: the partition's ECO layout built at c68c478, the top's built at
-c68c478 with its ECO at c7e03a5, both signed off at c7e03a5.
+mutants stay open. The top ends `SIGNOFF OPEN`: 28 checks pass, and slack
+(-0.280 ns at 3 endpoints) and levels are open. The figures below come from
+those runs: the partition's ECO layout built and signed off at c68c478, and
+the top's layout built at c68c478 with its ECO at c7e03a5, signed off at
+8f1bb67's pending list.
 
 ## Targets and results
 
