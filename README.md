@@ -20,7 +20,7 @@ mutants stay open. The top ends `SIGNOFF OPEN`: 28 checks pass, and slack
 (-0.280 ns at 3 endpoints) and levels are open. The figures below come from
 those runs: the partition's ECO layout built and signed off at c68c478, and
 the top's layout built at c68c478 with its ECO at c7e03a5, signed off at
-8f1bb67's pending list.
+c7e03a5 with the pending list of 8f1bb67.
 
 ## Targets and results
 
