@@ -231,7 +231,7 @@ SIGNOFF_JOBS ?= 8
 signoff:
 	$(MAKE) part-final part-eco part-eco-abstract top-final top-eco
 	status=0; \
-	signoff run signoff/lmap_part.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/lmap_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/lmap_part.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	signoff run signoff/lmap_top.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status

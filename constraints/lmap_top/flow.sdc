@@ -25,3 +25,11 @@ set_max_delay [expr {5 * [get_property [get_clocks clk] period]}] -from [get_por
 # at the 40 ns test clock. In the functional modes they reach only their
 # synchronizers, which the one-period bound of interfaces.sdc covers easily.
 set_max_delay [expr {5 * [get_property [get_clocks clk] period]}] -ignore_clock_latency -from [get_ports {rst_n aresetn}]
+
+# The output ports' budgets count from the mean clk arrival. Flat timing takes that
+# mean over the partitions' registers as well, and it lay 0.19 ns after the top's own
+# mean at the fast corner in the third signoff pass, where the top's own run, on the
+# partition views, read output hold 0.08 ns better than flat timing. The flow asks
+# the clk output ports for 0.20 ns more hold than the specification's budget, so that
+# flat timing keeps the budget.
+set_output_delay {*}$clk_arrival -min -0.20 [concat $sdh_outputs $trib_outputs $scan_outputs]

@@ -49,14 +49,12 @@ module lmap_distributor (
   assign slot_last = (slot_partition == LAST_PARTITION) && (slot_entry == LAST_ENTRY);
   assign slot_send = busy || (slot_gains ? pending_gains[slot_partition] : pending_channel[slot_channel]);
 
-  always_comb begin
-    slot_config = 3'd0;
-    for (int c = 0; c < 48; c++) begin
-      if (slot_channel == 6'(c)) begin
-        slot_config = channel_config[3*c +: 3];
-      end
-    end
-  end
+  // The slot's entry is read by index from the configuration padded to 64
+  // entries, which synthesis maps as a balanced mux tree of six levels; the
+  // slot pointer never passes 47, and the padding reads 0 as before.
+  logic [191:0] padded_config;
+  assign padded_config = {48'd0, channel_config};
+  assign slot_config = padded_config[3*slot_channel +: 3];
 
   // slot pointer
   always_ff @(posedge clk or negedge core_rst_n) begin
