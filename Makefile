@@ -42,6 +42,7 @@ help:
 	@echo "stages: part-synth part-floorplan part-gp part-place part-cts part-route part-final"
 	@echo "        part-abstract part-report"
 	@echo "        top-synth top-floorplan top-gp top-place top-cts top-route top-final top-report"
+	@echo "views:  views check-views"
 	@echo "checks: check-floorplan ci-flow"
 
 # partition
@@ -211,6 +212,9 @@ include checks/mutant_equiv.mk
 # the ECO stage of the routed top
 include flow/lmap_top/eco.mk
 
+# hand-off views of both levels
+include flow/views.mk
+
 # flops of clk or aclk that the other clock samples reset through D
 .PHONY: check-reset-domains
 check-reset-domains: $(TOP_EARLY)/lmap_top.v
@@ -223,7 +227,8 @@ ci:
 	bash .ci/checks.sh
 
 # every level to GDS, then signoff (the partition first, since the top's levels check
-# reads its run) and the project's own checks; each step runs even if one before failed
+# reads its run), the views, which take signoff's extraction, and the project's own
+# checks; each step runs even if one before failed
 OWN_CHECKS = check-channels check-clock check-flat-timing check-current-density check-tm2-spacing \
   sim-four-state sim-four-state-netlist sim-scan-shift sim-mbist sim-mbist-netlist check-mutant-equiv
 SIGNOFF_JOBS ?= 8
@@ -233,5 +238,6 @@ signoff:
 	status=0; \
 	signoff run signoff/lmap_part.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	signoff run signoff/lmap_top.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(MAKE) views || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status

@@ -43,37 +43,89 @@ section "Resets". In ``test_mode`` the resets act straight from their pins,
 so the test controller must hold them inactive during shift and capture
 unless it means to reset.
 
-Abstract views
---------------
+Views
+-----
 
-The partition is hardened once, and the top is built on its abstract views.
-The chip is built on the top's views. Both sets come from the Makefile.
+The partition is hardened once, and the top is built and signed off on its
+abstract views. The chip is built on the top's views. ``make views`` writes
+both sets from each level's ECO database into ``build/views/lmap_part`` and
+``build/views/lmap_top``, each file named after its level (``NAME`` below).
+A view is written again only when one of its inputs has changed.
+``make signoff`` makes the views after both sign-off runs, because the
+parasitics are those runs' own extraction.
 
 .. list-table:: Hand-off views
    :header-rows: 1
 
    * - view
-     - ``lmap_part`` (used by the top)
-     - ``lmap_top`` (used by the chip)
+     - make target
+     - file in ``build/views/NAME``
+     - written from
    * - GDS
-     - yes
-     - yes, with the four partitions
+     - ``views``
+     - ``NAME.gds``
+     - the ECO stage's ``6_final.gds``, the top's with the four partitions
    * - LEF
-     - outline, pins on the south edge, TopMetal1 supply pins over the full
-       height, obstructions on Metal1 to TopMetal1
-     - outline, signal pins on the west, east and south edges, the
-       TopMetal2 ring with the ten tap landings, obstructions up to
-       TopMetal2
+     - ``views``
+     - ``NAME.lef``
+     - for the partition, the abstract of ``make part-eco-abstract`` that the
+       top was signed off on (pins on the south edge, TopMetal1 supply pins
+       over the full height, obstructions on Metal1 to TopMetal1); for the
+       top, ``write_abstract_lef`` on its ECO database (signal pins on the
+       west, east and south edges, VDD and VSS pins on TopMetal1 and
+       TopMetal2 at the outline, obstructions on Metal1 to TopMetal2)
    * - Liberty
-     - slow, typical and fast corners
-     - slow, typical and fast corners
-   * - netlist, SPEF, SDC
-     - yes
-     - yes
+     - ``views``
+     - ``NAME_slow.lib``, ``NAME_typ.lib``, ``NAME_fast.lib``
+     - for the partition, the models of ``make part-eco-abstract``; for the
+       top, ``write_timing_model`` in one session a corner, on sign-off's
+       extraction of that corner with clocks propagated
+   * - Verilog
+     - ``views``
+     - ``NAME.v``, ``NAME.pg.v``
+     - ``write_verilog`` on the ECO database, without fill and decap cells,
+       and with every cell and the supply pins (``-include_pwr_gnd``)
+   * - SPEF
+     - ``views``, after ``signoff``
+     - ``NAME_slow.spef``, ``NAME_typ.spef``, ``NAME_fast.spef``
+     - sign-off's extraction in ``build/signoff/NAME/parasitics``
+   * - SDC
+     - ``views``
+     - ``NAME_func.sdc``, ``NAME_mbist.sdc``, ``NAME_shift.sdc``,
+       ``NAME_capture.sdc``
+     - the mode's constraints, read on the ECO database with the three
+       extractions and written back as one file
+
+The corners are slow (1.08 V, 125 °C), typical (1.20 V, 25 °C) and fast
+(1.32 V, -40 °C). ``make views`` fails when sign-off's extraction is missing
+or older than the ECO database, and it never writes a view from another
+source. It ends with the check of ``make check-views``
+(``scripts/check_views.py``), which fails on a missing view, on a top pin
+off the edge that the floorplan gives it or a clock or reset pin east of the
+other south pins, on a missing supply pin, on Liberty pins that differ from
+the LEF's, and on a clock-to-output arc that is not faster at fast than at
+typical and at typical than at slow.
+
+The top's timing models are written from its final constraints without the
+driving cells, since ``write_timing_model`` would add the driving cell of
+the clock port to every arc. A chip that drives the ports applies its own.
+The reference registers of the port budgets in the SDC are those nearest the
+mean clock arrival at all three corners together, so they can differ from
+the register that a single-corner session picks.
+
+Two kinds of figure rest on the partition's abstract rather than its layout.
+The top's timing, in sign-off and in the top's own models, reads each
+partition through its Liberty views. The top's IR analysis draws each
+partition's power at the supply pins of its abstract, so the drop inside a
+partition is the figure of the partition's own run. The flat timing check
+(``make check-flat-timing``) times both levels' netlists and extractions
+together. No figure rests on a typical-only SRAM model, because the kit's
+``RM_IHPSG13_2P_256x32_c2_bm_bist`` has slow, typical and fast views, like
+every SRAM in ``sg13g2_sram``. Its fast view is characterised at -55 °C,
+whereas the cells' is at -40 °C.
 
 The block uses all layers up to TopMetal2 over its whole area, so chip
-wiring must pass around it. The top's timing reads the partition's Liberty, and
-the flat timing across both levels is checked by the project's own script.
+wiring must pass around it.
 
 Supply taps
 -----------

@@ -116,12 +116,13 @@ PDK is read from `$PDK_ROOT/ihp-sg13g2`.
 | `make part-synth` ... `make part-final` | the partition flow by stage, each restarting from the saved database |
 | `make top-synth` ... `make top-final` | the same for the top |
 | `make part-eco`, `make part-eco-abstract`, `make top-eco` | the ECO stages on signoff's extraction of the routed databases, and the partition's views |
+| `make views`, `make check-views` | the hand-off views of both levels in `build/views` from the ECO databases and sign-off's extraction, and their check (see `doc/integration.rst`, Views) |
 | `make check-floorplan` | holds the placed partition and the flow settings to the floorplan and scan targets |
 | `make check-channels`, `check-clock`, `check-flat-timing`, `check-current-density`, `check-tm2-spacing`, `sim-four-state`, `sim-four-state-netlist`, `sim-scan-shift`, `sim-mbist-netlist` | the project's own sign-off checks on the final layouts |
 | `make sim-mbist` | the memory BIST runs of `sim-mbist-netlist` (clean, stuck bits, neighbouring-word coupling) on the RTL |
 | `make check-mutant-equiv`, `check-mutant-equiv-selftest` | module-level equivalence of the mutant survivors (sby), and its check on a caught mutant |
 | `make check-gp`, `make check-reset-domains` | the flow check at global placement, and the reset-domain check of the top's netlist |
-| `make signoff` | rebuilds every level to GDS and runs `signoff` and the project's own checks |
+| `make signoff` | rebuilds every level to GDS and runs `signoff`, `make views` and the project's own checks |
 
 `build/` is a link to a folder outside the checkout, made by hand; every
 result in it is rebuilt by `make` from committed files.
