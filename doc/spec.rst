@@ -421,14 +421,14 @@ at both ends. All partition pins are on the south edge.
      - 30 (13 in, 17 out)
    * - west end
      - control (``rst_n``, ``cfg_*``, ``evt_*``, ``bist_*``, ``test_mode``,
-       ``scan_*``, with ``part_id`` tied beside the pins)
-     - 44
+       ``scan_*``), and the two ``part_id`` pins, tied at the top, beside them
+     - 44 + 2
    * - middle
      - ``clk``
      - 1
    * - east end
      - ``sdh_*``
-     - 25 (12 in, 13 out)
+     - 25 (14 in, 11 out)
 
 Each bus then runs in a horizontal corridor, the strip for ``u_part0`` and
 ``u_part1`` and the horizontal channel for ``u_part2`` and ``u_part3``. The
