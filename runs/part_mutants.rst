@@ -7,7 +7,10 @@ were 11 (``answer_channel`` unreset), 18 (``increment`` unreset), 22
 (``fetch_valid`` unreset), 24 (an integral bit inverted at its flop) and 29
 (bit 2 of the constant in ``frame ? 7'd0 : next_tug_column``). Three ways of
 raising the figure were tried, each with ``signoff run
-signoff/lmap_part.toml`` at 3 threads. None of them moved it.
+signoff/lmap_part.toml`` at 3 threads. None of them moved it. A later look
+at the two survivors of the other draw found no bench check that could
+catch them, and ``make check-mutant-equiv`` now proves both equivalent
+(section "Frame-slot column and position_tug").
 
 Outputs in every cycle
 ----------------------
@@ -90,6 +93,64 @@ No legal traffic lets the unreset value reach a carry, so no test was
 written for it. In ``test=reset_core`` the first byte after a core reset
 leaves 13,822 cycles after the release.
 
+Frame-slot column and ``position_tug``
+--------------------------------------
+
+The other draw of ``--only mutants`` gives 24 of 30, with two survivors of
+its own: 28, which is the TUG-3 constant (29 of the second pass under
+another number), and 32, ``position_tug`` without its reset. Neither one
+can move a pin of the top under the inputs that the specification allows,
+so no bench check was added for them.
+
+``sdh_out_frame`` forces ``this_column`` to 0, and column 0 is section
+overhead, so the frame slot never holds a container byte. Mutant 28 gives
+that slot the TUG-3 column 4 instead of 0, and in a group that is not E4
+its ``slot_column`` is then 2 instead of 126. For a DS3, column 2 is the
+first control byte (5 information bits, control 0x20 and the first flag).
+The information count, the first flag and the control bits reach
+``sdh_out_data``, the read pointers and the decision only with a send in
+the same slot, and the frame slot has none. ``evt_map_kind`` takes the S2
+flag without a send, but neither column is an opportunity, and for an E3
+neither column has a kind of its own.
+
+``position_tug`` is loaded in every cycle, and ``this_tug`` is 0 while
+``rst_n`` is low. Every reset that the top gives a partition spans at least
+two ``clk`` edges, so the register is 0 when the reset ends. Only a pulse
+between two edges, which needs ``test_mode`` high and is shorter than the
+minimum of 2 cycles, leaves the old value. It then moves ``slot_channel``
+of one idle slot, which reaches ``evt_map_channel`` four cycles later with
+``evt_map_valid`` low, and the store's read address with its enable low.
+The top's counters take a channel only with ``evt_map_valid`` and
+``evt_map_kind`` high, so even that pulse leaves every pin of the top
+unchanged.
+
+32 is proved at ``lmap_tx_frame``, with the resets modelled synchronously
+as for 11 and 22. For 28 the new level ``equiv_map_slot`` holds the
+transmit frame and the mapper, with the settings, the write positions and
+the store data as free inputs in every cycle, and leaves out the ingress
+that made ``lmap_map_path`` too large for the proof. The moved byte kind
+travels four stages of the mapper's pipeline beside a cleared send bit, and
+with the usual ``scorr`` the proof at that level timed out after 600 s. The
+level therefore sets ``scorr_frames = 2``, which proves the register
+correspondence over two frames before ``pdr``. The selftest now runs its
+caught mutant (``overhead`` stuck at 0) on the new level too, where it is
+found different. Run alone on that mutant, without the search, the proof
+with two frames fails at step 5::
+
+    part_2   equiv_map_slot         DIFFERENT       3s  search trace of 7 cycles, first difference in cycle 5: store_read_address
+
+``make check-mutant-equiv MUTANT_EQUIV_ONLY="part_24 part_29 part_32"`` at
+3 jobs gave::
+
+    part_29  lmap_tx_frame          DIFFERENT       1s  search trace of 5 cycles, first difference in cycle 3: slot_column
+    part_29  equiv_map_slot         EQUIVALENT    103s  pdr proof after scorr -F 2
+    part_32  lmap_tx_frame          EQUIVALENT     30s  pdr proof
+
+Survivor 24 was tried at ``equiv_filter_loop`` with two frames as well and
+stayed undecided after 600 s, so its level keeps one frame. Its inverted
+bit is not a plain copy of the original one, because it toggles in every
+held cycle, so a register correspondence cannot pair the two.
+
 Results
 -------
 
@@ -126,6 +187,16 @@ Results
      - 25 of 30
      - 16 of 20
      - 740 s
+   * - ``--only mutants``, other draw
+     - c7e03a5
+     - 24 of 30
+     - 16 of 20
+     - 482 s
+   * - ``--only mutants``, 3 threads, this section
+     - c7e03a5
+     - 25 of 30
+     - 16 of 20
+     - 631 s
 
 "Function groups" is ``--only lock,design,bench,coverage,mutants``, as in
 CI. The two runs of ``--only mutants`` drew another set: 31 (a constant of
@@ -134,6 +205,12 @@ CI. The two runs of ``--only mutants`` drew another set: 31 (a constant of
 30. The runs with the function groups drew the set of the second pass. With
 the new bench, bench and coverage passed at both levels, and the top's
 mutants check passed at 27 of 30 (control 19 of 20), as before.
+
+The last two rows are runs on the files of commit 797f1ff, and their
+reports give the same hashes for every design and bench file. The first drew the set with 28 and
+32, the second the set of the second pass, so the same inputs can give
+either figure. The bench did not change between them, and the proofs of
+this section change nothing that signoff reads.
 
 Not done
 --------
@@ -146,3 +223,9 @@ request made before the pulse. ``test_mode`` is static and capture is timed
 at 40 ns, so no bench run does this, and the case belongs to the scan
 patterns of the netlist. Gate-level simulation was not run with the new
 check.
+
+The bar of 26 is still not met. Of the survivors in either draw, 28 (29)
+and 32 are now proved equivalent by the project's check, 11 and 22 were
+before, and 18 and 24 rest on the reasoning above. Signoff's own proof
+finds 22 different (``proof22.log``, frame 25) and leaves the others
+undecided in its fixed limit, so all of them stay survivors in its count.

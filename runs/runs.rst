@@ -359,6 +359,6 @@ Records of the runs that decided something:
 - ``top_grid.rst``: the top's power grid fed from its taps, and the global routes it took.
 - ``signoff_second_pass.rst``: the second signoff runs, the top's rebuilt layout and its two-round ECO, and the own checks.
 - ``mbist_coupling.rst``: the neighbouring-word coupling fault and the two-cycle march.
-- ``part_mutants.rst``: the partition's mutant survivors and the three attempts on them.
+- ``part_mutants.rst``: the partition's mutant survivors, the attempts on them, and the proofs of the two frame-slot survivors.
 - ``top_clock_tree.rst``: the top's planned clock trunk and reset trees, and the late port registers.
 - ``signoff_third_pass.rst``: both levels rebuilt with the last RTL changes, their signoff runs and the own checks.

@@ -169,17 +169,23 @@ def difference(work, name):
     return f"{name} trace of {length} cycles, first difference in cycle {cycle}: {where}"
 
 
+# a mutant whose difference stays in a pipeline that a valid bit gates
+# needs its register correspondence proved over more than one frame
+def proof_engine(frames):
+    return PROOF_ENGINE if frames == 1 else PROOF_ENGINE.replace("scorr;", f"scorr -F {frames};")
+
+
 # a short search for a difference, then the proof
-def prove(work, depth, search, timeout):
+def prove(work, depth, search, timeout, frames):
     start = time.monotonic()
     status = run_sby(work, "search", "bmc", SEARCH_ENGINE, depth, search)
     if status == "FAIL":
         return "DIFFERENT", time.monotonic() - start, difference(work, "search")
     searched = status
-    status = run_sby(work, "proof", "prove", PROOF_ENGINE, depth, timeout)
+    status = run_sby(work, "proof", "prove", proof_engine(frames), depth, timeout)
     seconds = time.monotonic() - start
     if status == "PASS":
-        return "EQUIVALENT", seconds, "pdr proof"
+        return "EQUIVALENT", seconds, "pdr proof" if frames == 1 else f"pdr proof after scorr -F {frames}"
     if status == "FAIL":
         return "DIFFERENT", seconds, difference(work, "proof")
     searched = f"no difference in {depth} cycles" if searched == "PASS" else f"search {searched.lower()} after {search} s"
@@ -195,7 +201,7 @@ def check_mutant(mutant, build, depth, search, timeout):
         work.mkdir(parents=True)
         copy = make_copy(mutant, work)
         build_miter(copy, level, work)
-        verdict, seconds, detail = prove(work, depth, search, timeout)
+        verdict, seconds, detail = prove(work, depth, search, timeout, level.get("scorr_frames", 1))
         rows.append((mutant["name"], level["top"], verdict, seconds, detail))
         if verdict == "EQUIVALENT":
             break
