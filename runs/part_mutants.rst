@@ -133,11 +133,13 @@ travels four stages of the mapper's pipeline beside a cleared send bit, and
 with the usual ``scorr`` the proof at that level timed out after 600 s. The
 level therefore sets ``scorr_frames = 2``, which proves the register
 correspondence over two frames before ``pdr``. The selftest now runs its
-caught mutant (``overhead`` stuck at 0) on the new level too, where it is
-found different. Run alone on that mutant, without the search, the proof
-with two frames fails at step 5::
+caught mutant (``overhead`` stuck at 0) on the new level too, where the
+search finds it different. Run alone on that mutant, the proof with two
+frames fails at step 5::
 
     part_2   equiv_map_slot         DIFFERENT       3s  search trace of 7 cycles, first difference in cycle 5: store_read_address
+    summary: engine_0 (abc pdr) returned FAIL
+    summary:   failed assertion miter._witness_.assert_auto_miter_cc_273_create_miter_equiv_2991 at  step 5
 
 ``make check-mutant-equiv MUTANT_EQUIV_ONLY="part_24 part_29 part_32"`` at
 3 jobs gave::
@@ -192,11 +194,16 @@ Results
      - 24 of 30
      - 16 of 20
      - 482 s
-   * - ``--only mutants``, 3 threads, this section
+   * - ``--only mutants``, 3 threads, before the proofs
      - c7e03a5
      - 25 of 30
      - 16 of 20
      - 631 s
+   * - ``--only mutants``, 3 threads, after the proofs
+     - c7e03a5
+     - 25 of 30
+     - 16 of 20
+     - 667 s
 
 "Function groups" is ``--only lock,design,bench,coverage,mutants``, as in
 CI. The two runs of ``--only mutants`` drew another set: 31 (a constant of
@@ -206,11 +213,13 @@ CI. The two runs of ``--only mutants`` drew another set: 31 (a constant of
 the new bench, bench and coverage passed at both levels, and the top's
 mutants check passed at 27 of 30 (control 19 of 20), as before.
 
-The last two rows are runs on the files of commit 797f1ff, and their
-reports give the same hashes for every design and bench file. The first drew the set with 28 and
-32, the second the set of the second pass, so the same inputs can give
-either figure. The bench did not change between them, and the proofs of
-this section change nothing that signoff reads.
+The last three rows are runs on the files of commit 797f1ff, and their
+reports give the same hashes for every design and bench file. The first
+drew the set with 28 and 32, the other two the set of the second pass, so
+the same inputs can give either figure. The bench did not change between
+them, and of the changes recorded here signoff reads only the ``pending``
+row, which the last run printed. After the proofs the top's ``--only
+design,bench`` passed (design 14 of 14, bench 17 of 17, 68 s).
 
 Not done
 --------
