@@ -1,0 +1,3 @@
+`verilator_config
+public -module "lmap_tb" -var "check_nco"
+public -module "lmap_tb" -var "cycle"
