@@ -121,6 +121,34 @@ def array_shapes(nets):
     return shapes
 
 
+def vector_widths(nets, shapes):
+    # (scope, base) -> bits of each vector and unpacked array in the SAIF
+    widths = {}
+    for scope, net in nets:
+        found = re.match(r"^(\w+)\[(\d+)\]$", net)
+        if found:
+            key = (scope, found.group(1))
+            widths[key] = max(widths.get(key, 0), int(found.group(2)) + 1)
+    for key, (elements, width) in shapes.items():
+        widths[key] = elements * width
+    return widths
+
+
+def recoded(instances, widths):
+    # A register that has more flops in the netlist than bits in the RTL was
+    # re-encoded by synthesis (a state machine), so none of its bits is
+    # annotated from the RTL's names.
+    counts = {}
+    for _, name, _ in instances:
+        if SEQUENTIAL.search(name):
+            scope, net = split_name(SEQUENTIAL.sub("", name))
+            found = re.match(r"^(\w+)\[(\d+)\]$", net)
+            if found:
+                key = (scope, found.group(1))
+                counts[key] = max(counts.get(key, 0), int(found.group(2)) + 1)
+    return {key for key, count in counts.items() if key in widths and count > widths[key]}
+
+
 def find_net(nets, shapes, scope, net):
     if (scope, net) in nets:
         return nets[(scope, net)]
@@ -161,6 +189,7 @@ def main():
         nets = read_saif(arguments.saif, arguments.scope)
         shapes = array_shapes(nets)
         inputs, instances = read_netlist(arguments.netlist, arguments.module)
+        skipped = recoded(instances, vector_widths(nets, shapes))
         if cycles <= 0:
             raise ActivityError("window of %d cycles" % cycles)
 
@@ -181,7 +210,8 @@ def main():
             if SEQUENTIAL.search(name):
                 counts["flops"] += 1
                 scope, net = split_name(SEQUENTIAL.sub("", name))
-                entry = find_net(nets, shapes, scope, net)
+                base = re.match(r"^(\w+)", net).group(1)
+                entry = None if (scope, base) in skipped else find_net(nets, shapes, scope, net)
                 if entry is None:
                     missing.append(name)
                     continue
@@ -234,6 +264,8 @@ def main():
         counts["flops"], counts["flops found"], 100 * share,
         toggles / cycles / max(1, counts["flops found"])))
     print("macro and clock gate pins %d" % counts["cell pins"])
+    for scope, base in sorted(skipped):
+        print("re-encoded in the netlist, propagated: %s" % ".".join(filter(None, (scope.replace("/", "."), base))))
     print("inputs %d, found %d" % (counts["inputs"], counts["inputs found"]))
     for name in missing[:arguments.show]:
         print("  not in the SAIF: %s" % name)
