@@ -5,7 +5,7 @@ read_db $::env(WORKLOAD_ODB)
 read_sdc $::env(WORKLOAD_SDC)
 read_spef $::env(WORKLOAD_SPEF)
 
-# flops, macro outputs and inputs from the bench, the rest propagated
+# flops, macro pins, clock gate outputs and inputs from the bench, the rest propagated
 source $::env(WORKLOAD_ACTIVITY)
 report_activity_annotation
 report_power

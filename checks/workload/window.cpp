@@ -8,9 +8,9 @@
 #include "verilated.h"
 #include "verilated_saif_c.h"
 
-// The activity file covers the bench's measurement window only, which is
-// while check_nco is high: lanes aligned, every channel running and the
-// throughput counted. Reset and the register set-up stay out of it.
+// The activity file covers only the bench's measurement window, while
+// check_nco is high, with the lanes aligned and every channel running.
+// Reset and the register set-up stay out of it.
 int main(int argc, char** argv) {
     const std::unique_ptr<VerilatedContext> context{new VerilatedContext};
     context->commandArgs(argc, argv);

@@ -38,6 +38,7 @@ c7e03a5 with the pending list of 8f1bb67.
 | channels between partitions | <= 30 um | 26.46 um horizontal, 29.76 um vertical | `make check-channels` |
 | static IR drop | partition 0.5%, top 1.1% at the workload | partition 0.050%; top 0.44% (5.3 mV) with the ten taps as sources and 47.18 mW a partition | signoff ir at each level |
 | straps and vias | < 70% of DC limits at 1.25 x | top 0.559, partition 0.298 of the bound, on the tap-fed analysis | `make check-current-density` |
+| both levels' drop and straps at the bench's workload | 24 mV together at 1.25 x; < 70% of DC limits | VSS 8.205 mV, VDD 7.894 mV; worst shape 0.630 of the bound, on the snapshot of the ECO layouts (`doc/results.rst`) | `make ir-workload` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | passes (3,713 shapes) | `make check-tm2-spacing` on the top's GDS |
 | DRC, LVS, antennas | clean | partition clean; top drc, lvs and antennas clean | signoff |
 | tributary throughput | >= 50.4% each way | 50.454% in, 50.514% out | `+test=workload` |
@@ -96,7 +97,7 @@ The specification's weaknesses found by reasoning are listed in
 | `flow/`, `scripts/` | OpenROAD-flow-scripts configuration and Tcl hooks, floorplan generation and the floorplan check |
 | `checks/` | the project's own sign-off scripts (flat timing, clock tree, current density, TopMetal2 spacing (TM2.bR), scan shift, four-state and BIST netlist simulations, mutant survivor equivalence) |
 | `signoff/` | signoff configurations, the locked limits and the pending list |
-| `doc/` | specification (`spec.rst`), interface, framing, desynchronizer, design review and integration notes |
+| `doc/` | specification (`spec.rst`), interface, framing, desynchronizer, design review, integration notes and the grid's results at the workload (`results.rst`) |
 | `runs/` | the run table, records of the runs that decided something, pictures |
 
 ## Tools
