@@ -35,7 +35,8 @@ WORKLOAD_PLUSARGS ?= $(shell $(CHECKS_PYTHON) -c 'import json; \
 
 WORKLOAD_SIM = $(WORKLOAD_BUILD)/sim
 WORKLOAD_PARTS = u_part0 u_part1 u_part2 u_part3
-WORKLOAD_SCALES = 1.00 $(shell printf '%.2f' $(WORKLOAD_SCALE))
+WORKLOAD_MARGIN = $(shell printf '%.2f' $(WORKLOAD_SCALE))
+WORKLOAD_SCALES = $(sort 1.00 $(WORKLOAD_MARGIN))
 workload_fail = { echo "ir-workload: FAIL $(1), see $(2)"; exit 1; }
 
 .PHONY: ir-workload ir-workload-picture
@@ -142,7 +143,6 @@ WORKLOAD_GRIDS = $(foreach level,part top,$(foreach net,VDD VSS,$(foreach scale,
   $(WORKLOAD_BUILD)/grid/$(level)/$(scale)/$(net).log)))
 
 # current density at the margin, from the solver's own currents at that scale
-WORKLOAD_MARGIN = $(lastword $(WORKLOAD_SCALES))
 
 $(WORKLOAD_BUILD)/density_%.log: $(WORKLOAD_GRIDS) checks/current_density.py
 	$(CHECKS_ODB_PYTHON) checks/current_density.py --odb $(WORKLOAD_$(if $(filter top,$*),TOP,PART)_ODB) \
