@@ -454,9 +454,11 @@ root of the trunk, and the port registers of the buses of ``u_part0`` and
 ``u_part1``.
 
 ``scripts/floorplan.py`` applies this formula to the synthesized top with the
-growth measured on the last routed top. The first routed top grew by 35%
-(tree, repairs, hold buffers and antenna diodes), so the strip is 325.08 um
-(86 rows) at 54.6%, and the die is 2,991.36 by 2,048.76 um.
+growth measured on the last routed top in the build folder, or with the 35%
+of the first routed top (tree, repairs, hold buffers and antenna diodes) in a
+build that has none. That growth gives the strip 325.08 um (86 rows) at 54.6%,
+and the die is 2,991.36 by 2,048.76 um. The partition's 15 to 20% is planned
+likewise where no routed partition exists.
 
 Channels and margins
 ~~~~~~~~~~~~~~~~~~~~

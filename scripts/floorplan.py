@@ -14,6 +14,7 @@ PART_UTILIZATION = 0.52
 PART_UTILIZATION_BAND = 0.015
 TOP_STRIP_UTILIZATION = 0.55
 GROWTH_PLANNED = (0.15, 0.20)
+TOP_GROWTH_PLANNED = 0.35
 STORE_CHANNEL = 40.0
 PART_MARGIN_X = 5 * SITE_WIDTH
 PART_MARGIN_Y = ROW_HEIGHT
@@ -200,7 +201,8 @@ def top(args):
     growth = measured_growth(args.measured_floorplan, args.measured_routed)
     growth_source = "measured"
     if growth is None:
-        growth = sum(GROWTH_PLANNED) / 2
+        # the top's trunk, reset trees, hold and port buffers grew the first routed top by 35%
+        growth = TOP_GROWTH_PLANNED
         growth_source = "planned"
     routed_cells = scan_cells * (1 + growth)
 
