@@ -67,7 +67,7 @@ checks_run = $(1) > $(2) 2>&1; status=$$?; grep -v "sorry: ifnone" $(2) | tail -
     grep -q "^$(3): FAIL" $(2) || echo "$(3): FAIL no PASS line (exit $$status), see $(2)"; exit 1; fi
 
 .PHONY: check-channels check-clock check-flat-timing check-current-density \
-  sim-four-state sim-four-state-netlist sim-scan-shift sim-mbist sim-mbist-netlist
+  sim-four-state sim-four-state-netlist sim-scan-shift sim-mbist sim-mbist-netlist sim-mbist-sdf
 
 # written netlists
 $(CHECKS_BUILD)/netlists/lmap_part.v: $(CHECKS_PART_ODB) checks/netlist.tcl
@@ -177,19 +177,30 @@ sim-scan-shift: $(CHECKS_BUILD)/scan/shift.vvp
 	@$(call checks_run,$(CHECKS_VVP) $<,$(CHECKS_BUILD)/scan/shift.log,sim-scan-shift)
 
 # memory bist through the tap on both levels' netlists: a clean run, one stuck
-# bit in u_part1's map store, the same bit in all four map stores, and a write
-# that also writes the next word (u_part2's demap store) or the word before it
-# (u_part3's map store)
+# bit in each of the eight macros in turn, the same bit in all four map stores
+# and in all four demap stores, and a write that also writes the next word
+# (u_part2's demap store) or the word before it (u_part3's map store). Fail
+# flag 2k is partition k's demap store, 2k+1 its map store.
 $(CHECKS_BUILD)/mbist/netlist.vvp: checks/mbist_tb.sv checks/bench_ports.svh $(CHECKS_TOP_NETLIST) \
   $(CHECKS_PART_NETLIST) $(CHECKS_MODELS)
 	mkdir -p $(dir $@)
 	$(CHECKS_IVERILOG) -I checks -o $@ -s mbist_tb checks/mbist_tb.sv $(CHECKS_TOP_NETLIST) \
 	  $(CHECKS_PART_NETLIST) $(CHECKS_MODELS) > $@.log 2>&1 || { grep -v "sorry:" $@.log | tail -20; exit 1; }
 
-CHECKS_MBIST_RUNS ?= pass one all up down
+CHECKS_MBIST_STORES = demap map
+CHECKS_MBIST_SINGLE = $(foreach part,0 1 2 3,$(foreach store,$(CHECKS_MBIST_STORES),$(store)$(part)))
+CHECKS_MBIST_RUNS ?= pass $(CHECKS_MBIST_SINGLE) all_map all_demap up down
 CHECKS_MBIST_pass = +run=pass +expect_fail=00
-CHECKS_MBIST_one = +run=one +stuck_store=u_map_store +stuck_partition=u_part1 +expect_fail=08
-CHECKS_MBIST_all = +run=all +stuck_store=u_map_store +expect_fail=aa
+CHECKS_MBIST_demap0 = +run=demap0 +stuck_store=u_demap_store +stuck_partition=u_part0 +expect_fail=01
+CHECKS_MBIST_map0 = +run=map0 +stuck_store=u_map_store +stuck_partition=u_part0 +expect_fail=02
+CHECKS_MBIST_demap1 = +run=demap1 +stuck_store=u_demap_store +stuck_partition=u_part1 +expect_fail=04
+CHECKS_MBIST_map1 = +run=map1 +stuck_store=u_map_store +stuck_partition=u_part1 +expect_fail=08
+CHECKS_MBIST_demap2 = +run=demap2 +stuck_store=u_demap_store +stuck_partition=u_part2 +expect_fail=10
+CHECKS_MBIST_map2 = +run=map2 +stuck_store=u_map_store +stuck_partition=u_part2 +expect_fail=20
+CHECKS_MBIST_demap3 = +run=demap3 +stuck_store=u_demap_store +stuck_partition=u_part3 +expect_fail=40
+CHECKS_MBIST_map3 = +run=map3 +stuck_store=u_map_store +stuck_partition=u_part3 +expect_fail=80
+CHECKS_MBIST_all_map = +run=all_map +stuck_store=u_map_store +expect_fail=aa
+CHECKS_MBIST_all_demap = +run=all_demap +stuck_store=u_demap_store +expect_fail=55
 CHECKS_MBIST_up = +run=up +couple_store=u_demap_store +couple_partition=u_part2 \
   +couple_aggressor=90 +couple_victim=91 +expect_fail=10
 CHECKS_MBIST_down = +run=down +couple_store=u_map_store +couple_partition=u_part3 \
@@ -200,7 +211,83 @@ sim-mbist-netlist: $(addprefix $(CHECKS_BUILD)/mbist/run_,$(addsuffix .log,$(CHE
 	@echo "sim-mbist-netlist: PASS runs $(CHECKS_MBIST_RUNS) gave their expected flags"
 
 $(CHECKS_BUILD)/mbist/run_%.log: $(CHECKS_BUILD)/mbist/netlist.vvp
-	@$(call checks_run,$(CHECKS_VVP) $< $(CHECKS_MBIST_$*),$@.tmp,sim-mbist-netlist) && mv $@.tmp $@
+	@start=$$(date +%s); $(call checks_run,$(CHECKS_VVP) $< $(CHECKS_MBIST_$*),$@.tmp,sim-mbist-netlist) && \
+	  echo "run time $$(($$(date +%s) - start)) s" >> $@.tmp && mv $@.tmp $@
+
+# the same runs back-annotated: sdf of each level at each corner, written from
+# sign-off's parasitics one corner a session, and simulated with the kit's
+# timed models
+CHECKS_PART_LIB_slow ?= $(CHECKS_PART_RESULTS)/lmap_part_slow.lib
+CHECKS_PART_LIB_fast ?= $(CHECKS_PART_RESULTS)/lmap_part_fast.lib
+CHECKS_SDF_CORNERS ?= $(CHECKS_CORNERS)
+CHECKS_MBIST_SDF_RUNS ?= pass map1
+CHECKS_IVERILOG_TIMED ?= iverilog -g2012 -gspecify -ginterconnect
+CHECKS_TIMED_MODELS = $(CHECKS_SRAM_MODEL) $(CHECKS_BUILD)/models/sram_core.v $(CHECKS_BUILD)/models/sg13g2_cells_timed.v
+
+$(CHECKS_BUILD)/models/sg13g2_cells_timed.v: checks/models.py
+	$(CHECKS_PYTHON) checks/models.py timed --out $@
+
+define checks_sdf
+$(CHECKS_BUILD)/sdf/lmap_part_$(1).sdf: $$(CHECKS_PART_NETLIST) $$(CHECKS_PART_SPEF_$(1)) \
+  $$(wildcard constraints/lmap_part/*.sdc constraints/*.sdc) checks/sdf.tcl
+	@$$(call checks_need,$$(CHECKS_PART_NETLIST),sim-mbist-sdf)
+	@$$(call checks_need,$$(CHECKS_PART_SPEF_$(1)),sim-mbist-sdf)
+	mkdir -p $$(dir $$@)
+	CHECKS_DESIGN=lmap_part CHECKS_CORNER=$(1) CHECKS_LIBS="$$(CHECKS_LIBS_$(1))" CHECKS_NETLIST=$$(CHECKS_PART_NETLIST) \
+	  CHECKS_SPEF=$$(CHECKS_PART_SPEF_$(1)) CHECKS_SDC=constraints/lmap_part/mbist.sdc CHECKS_SDF=$$@ \
+	  $$(CHECKS_STA) checks/sdf.tcl > $$@.log 2>&1 || { grep -v "^$$$$" $$@.log | tail -5; exit 1; }
+
+$(CHECKS_BUILD)/sdf/lmap_top_$(1).sdf: $$(CHECKS_TOP_NETLIST) $$(CHECKS_TOP_SPEF_$(1)) $$(CHECKS_PART_LIB_$(1)) \
+  $$(wildcard constraints/lmap_top/*.sdc constraints/*.sdc) checks/sdf.tcl
+	@$$(call checks_need,$$(CHECKS_TOP_NETLIST),sim-mbist-sdf)
+	@$$(call checks_need,$$(CHECKS_TOP_SPEF_$(1)),sim-mbist-sdf)
+	@$$(call checks_need,$$(CHECKS_PART_LIB_$(1)),sim-mbist-sdf)
+	mkdir -p $$(dir $$@)
+	CHECKS_DESIGN=lmap_top CHECKS_CORNER=$(1) CHECKS_LIBS="$$(CHECKS_LIBS_$(1)) $$(CHECKS_PART_LIB_$(1))" \
+	  CHECKS_NETLIST=$$(CHECKS_TOP_NETLIST) CHECKS_SPEF=$$(CHECKS_TOP_SPEF_$(1)) CHECKS_SDC=constraints/lmap_top/mbist.sdc \
+	  CHECKS_SDF=$$@ $$(CHECKS_STA) checks/sdf.tcl > $$@.log 2>&1 || { grep -v "^$$$$" $$@.log | tail -5; exit 1; }
+
+# the partitions' own sdf gives their timing, so the top's leaves their cells out
+$(CHECKS_BUILD)/sdf/sim/lmap_part_$(1).sdf: $(CHECKS_BUILD)/sdf/lmap_part_$(1).sdf $$(CHECKS_PART_NETLIST) checks/sdf_names.py
+	$$(CHECKS_PYTHON) checks/sdf_names.py sdf $$< --netlist $$(CHECKS_PART_NETLIST) --out $$@ \
+	  --drop-sinks sg13g2_antennanp --macros $$(CHECKS_SRAM)
+
+$(CHECKS_BUILD)/sdf/sim/lmap_top_$(1).sdf: $(CHECKS_BUILD)/sdf/lmap_top_$(1).sdf $$(CHECKS_TOP_NETLIST) checks/sdf_names.py
+	$$(CHECKS_PYTHON) checks/sdf_names.py sdf $$< --netlist $$(CHECKS_TOP_NETLIST) --out $$@ \
+	  --drop-cells lmap_part --drop-sinks sg13g2_antennanp --macros $$(CHECKS_SRAM)
+
+$(CHECKS_BUILD)/mbist/sdf_$(1)_%.log: $(CHECKS_BUILD)/mbist/timed.vvp $(CHECKS_BUILD)/sdf/sim/lmap_top_$(1).sdf \
+  $(CHECKS_BUILD)/sdf/sim/lmap_part_$(1).sdf
+	@start=$$$$(date +%s); $$(call checks_run,$$(CHECKS_VVP) $$< $$(CHECKS_MBIST_$$*) +check=sim-mbist-sdf \
+	  +sdf_top=$(CHECKS_BUILD)/sdf/sim/lmap_top_$(1).sdf +sdf_part=$(CHECKS_BUILD)/sdf/sim/lmap_part_$(1).sdf,$$@.tmp,sim-mbist-sdf) && \
+	  { ! grep -q "SDF ERROR\|VPI error" $$@.tmp || { grep -m5 "SDF ERROR\|VPI error" $$@.tmp; \
+	    echo "sim-mbist-sdf: FAIL $(1) $$*: the sdf was not read whole, see $$@.tmp"; exit 1; }; } && \
+	  echo "run time $$$$(($$$$(date +%s) - start)) s" >> $$@.tmp && mv $$@.tmp $$@
+endef
+
+$(foreach corner,$(CHECKS_SDF_CORNERS),$(eval $(call checks_sdf,$(corner))))
+
+$(CHECKS_BUILD)/sdf/sim/lmap_part.v: $(CHECKS_PART_NETLIST) checks/sdf_names.py
+	@$(call checks_need,$(CHECKS_PART_NETLIST),sim-mbist-sdf)
+	$(CHECKS_PYTHON) checks/sdf_names.py netlist $< --out $@
+
+$(CHECKS_BUILD)/sdf/sim/lmap_top.v: $(CHECKS_TOP_NETLIST) checks/sdf_names.py
+	@$(call checks_need,$(CHECKS_TOP_NETLIST),sim-mbist-sdf)
+	$(CHECKS_PYTHON) checks/sdf_names.py netlist $< --out $@
+
+# the macro's timed view needs FUNCTIONAL left undefined
+$(CHECKS_BUILD)/mbist/timed.vvp: checks/mbist_tb.sv checks/bench_ports.svh $(CHECKS_BUILD)/sdf/sim/lmap_top.v \
+  $(CHECKS_BUILD)/sdf/sim/lmap_part.v $(CHECKS_TIMED_MODELS)
+	mkdir -p $(dir $@)
+	$(CHECKS_IVERILOG_TIMED) -I checks -o $@ -s mbist_tb checks/mbist_tb.sv $(CHECKS_BUILD)/sdf/sim/lmap_top.v \
+	  $(CHECKS_BUILD)/sdf/sim/lmap_part.v $(CHECKS_TIMED_MODELS) > $@.log 2>&1 || \
+	  { grep -v "sorry:\|Timing checks are not supported" $@.log | tail -20; exit 1; }
+
+CHECKS_SDF_LOGS = $(foreach corner,$(CHECKS_SDF_CORNERS),$(foreach run,$(CHECKS_MBIST_SDF_RUNS),$(CHECKS_BUILD)/mbist/sdf_$(corner)_$(run).log))
+
+sim-mbist-sdf: $(CHECKS_SDF_LOGS)
+	@for log in $(CHECKS_SDF_LOGS); do grep -h "^sim-mbist-sdf:" $$log; done
+	@echo "sim-mbist-sdf: PASS runs $(CHECKS_MBIST_SDF_RUNS) at $(CHECKS_SDF_CORNERS) gave their expected flags"
 
 # the same runs on the RTL
 $(CHECKS_BUILD)/mbist/rtl.vvp: checks/mbist_tb.sv checks/bench_ports.svh $(CHECKS_RTL) $(CHECKS_MODELS)

@@ -111,6 +111,19 @@ module mbist_tb;
     $finish;
   end
 
+  // back-annotated delays of the top and of each partition
+  string sdf_top;
+  string sdf_part;
+  initial begin
+    if ($value$plusargs("sdf_top=%s", sdf_top)) $sdf_annotate(sdf_top, dut);
+    if ($value$plusargs("sdf_part=%s", sdf_part)) begin
+      $sdf_annotate(sdf_part, dut.u_part0);
+      $sdf_annotate(sdf_part, dut.u_part1);
+      $sdf_annotate(sdf_part, dut.u_part2);
+      $sdf_annotate(sdf_part, dut.u_part3);
+    end
+  end
+
   // watchdog
   initial begin
     #400000.0;

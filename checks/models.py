@@ -48,6 +48,19 @@ def cells(out, delay):
     print("wrote %s: %d sequential cells with %s ns on their outputs" % (out, delayed, delay))
 
 
+def timed(out):
+    # The kit's cells are at a 10 ps precision, to which Icarus rounds every
+    # annotated path delay, so the timed copy is at 1 ps.
+    text = read(os.path.join(CELLS, "sg13g2_udp.v")) + read(os.path.join(CELLS, "sg13g2_stdcell.v"))
+    text, count = re.subn(r"(?m)^`timescale\s+1ns\s*/\s*10ps\s*$", "`timescale 1ns/1ps", text)
+    if count < 10:
+        fail("only %d timescale lines found in the cell models" % count)
+    with open(out + ".tmp", "w") as stream:
+        stream.write(text)
+    os.replace(out + ".tmp", out)
+    print("wrote %s: the kit's cells at 1 ps precision (%d timescale lines)" % (out, count))
+
+
 SRAM_READS = [
     ("dr_a_r<= (mem_arr[A_ADDR_MUX] & ~A_BM_MUX) | (A_DIN_MUX & A_BM_MUX);",
      "dr_a_r<= stuck((mem_arr[A_ADDR_MUX] & ~A_BM_MUX) | (A_DIN_MUX & A_BM_MUX), A_ADDR_MUX);"),
@@ -156,13 +169,15 @@ def sram(out):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=["cells", "sram"])
+    parser.add_argument("kind", choices=["cells", "timed", "sram"])
     parser.add_argument("--out", required=True)
     parser.add_argument("--delay", default="0.1")
     arguments = parser.parse_args()
     os.makedirs(os.path.dirname(arguments.out) or ".", exist_ok=True)
     if arguments.kind == "cells":
         cells(arguments.out, arguments.delay)
+    elif arguments.kind == "timed":
+        timed(arguments.out)
     else:
         sram(arguments.out)
 

@@ -79,7 +79,9 @@ Open, each with its figure in `signoff/pending`:
   the runs.
 - The top's levels check, while the partition's own run is OPEN.
 - The MBIST run cannot plant a macro fault from the ports, so failing macros
-  are simulated only in `make sim-mbist` and `make sim-mbist-netlist`.
+  are simulated only in `make sim-mbist`, `make sim-mbist-netlist` and `make
+  sim-mbist-sdf`. Icarus does not evaluate the cell models' timing checks in
+  the back-annotated runs (`runs/mbist_netlist.rst`).
 - No clean-checkout `make signoff` has been run on this commit.
 
 The specification's weaknesses found by reasoning are listed in
@@ -118,7 +120,8 @@ PDK is read from `$PDK_ROOT/ihp-sg13g2`.
 | `make part-eco`, `make part-eco-abstract`, `make top-eco` | the ECO stages on signoff's extraction of the routed databases, and the partition's views |
 | `make check-floorplan` | holds the placed partition and the flow settings to the floorplan and scan targets |
 | `make check-channels`, `check-clock`, `check-flat-timing`, `check-current-density`, `check-tm2-spacing`, `sim-four-state`, `sim-four-state-netlist`, `sim-scan-shift`, `sim-mbist-netlist` | the project's own sign-off checks on the final layouts |
-| `make sim-mbist` | the memory BIST runs of `sim-mbist-netlist` (clean, stuck bits, neighbouring-word coupling) on the RTL |
+| `make sim-mbist` | the memory BIST runs of `sim-mbist-netlist` (clean, a stuck bit in each macro and in all like macros, neighbouring-word coupling) on the RTL |
+| `make sim-mbist-sdf` | the clean run and a stuck bit in `u_part1`'s map store on both levels' netlists with delays back-annotated from sign-off's parasitics at the slow and fast corners |
 | `make check-mutant-equiv`, `check-mutant-equiv-selftest` | module-level equivalence of the mutant survivors (sby), and its check on a caught mutant |
 | `make check-gp`, `make check-reset-domains` | the flow check at global placement, and the reset-domain check of the top's netlist |
 | `make signoff` | rebuilds every level to GDS and runs `signoff` and the project's own checks |
