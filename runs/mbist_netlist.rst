@@ -23,8 +23,10 @@ Zero-delay runs
 ---------------
 
 ``make sim-mbist-netlist`` runs the thirteen cases below with Icarus Verilog
-13 on the kit's cell models, each flop and latch output delayed by 0.1 ns as
-before. ``make sim-mbist`` runs the same cases on the RTL.
+13 on the kit's cell models, with the 0.1 ns output delay on every flop and
+latch that ``checks/models.py`` adds. ``make sim-mbist`` runs the same cases
+on the RTL, and all thirteen gave their expected flags there as well (2
+minutes 46 seconds for the compile and the runs in one thread).
 
 .. list-table:: ``sim-mbist-netlist`` runs (zero delay)
    :header-rows: 1
@@ -227,3 +229,84 @@ most cells kept zero delays::
 That pass run had simulated 71.5 us, past the 33.3 us at which the run
 should end, without seeing done, and it was stopped. ``make sim-mbist-sdf``
 fails a run whose log holds any ``SDF ERROR`` or ``VPI error``.
+
+.. list-table:: ``sim-mbist-sdf`` runs (back-annotated)
+   :header-rows: 1
+
+   * - run
+     - corner
+     - macro, fault
+     - expected pass, flags
+     - observed pass, flags
+     - SDF load (min)
+     - run time (min)
+   * - ``pass``
+     - slow
+     - none
+     - 1, 0x00
+     - 1, 0x00
+     - 36.7
+     - 44.9
+   * - ``pass``
+     - fast
+     - none
+     - 1, 0x00
+     - 1, 0x00
+     - 37.5
+     - 45.7
+   * - ``map1``
+     - fast
+     - ``u_part1`` map store, stuck bit
+     - 0, 0x08
+     - 0, 0x08
+     - 37.1
+     - 45.4
+
+The three runs ran at once, one thread each, with 1.8 GB of memory each.
+The SDF load is the time from the start of the run until the last
+partition's file was closed, and the rest is simulation (about 8 minutes).
+Each run ends at 33,263.1 ns of simulated time, as the zero-delay runs do.
+The logs hold no SDF error. The ``map1`` log also holds two messages "sorry:
+multi-bit module path delays are currently not fully supported, using the
+LSB delay for all bits", for the macro's bus paths, which carry one delay
+for all bits anyway.
+
+Timing checks
+-------------
+
+Icarus 13 evaluates no timing check. It reports "Timing checks are not
+supported" at each ``$setuphold``, ``$recrem`` and ``$width`` of the cell
+and macro models, and the delayed signals of those checks become copies of
+their inputs. No setup, hold, recovery or width violation can therefore
+fire in these runs, and a pass says nothing about them. The mbist mode's
+setup and hold on the same netlists and parasitics are judged by ``make
+check-flat-timing`` alone. Its mbist sessions give -0.280 ns of setup at
+slow on the distributor's configuration path (``signoff/pending``) and
+-0.033 ns of hold at fast, where the three worst hold endpoints are the
+``sdh_out_data`` and ``sdh_out_payload`` outputs. Neither is on a BIST
+path.
+
+Not run, and weak points
+------------------------
+
+- ``map1`` at the slow corner, which ``make sim-mbist-sdf`` includes, was
+  not run within the time given, since each run takes one thread and about
+  45 minutes. The coupling runs and the other macros were not run
+  back-annotated.
+- Icarus ignores ``COND``, so each arc takes the delay of its unconditional
+  path. Most arcs have the same delay in every condition, but some differ,
+  for example 0.526 ns unconditional and 0.356 ns with the other input high
+  for the rise of an ``sg13g2_xnor2_1`` output at slow (``_16961_``).
+- The kit's models hold conditional paths together with an ``ifnone`` path
+  of the same arc. Icarus drops the 68 ``ifnone`` edge paths ("sorry:
+  ifnone with an edge-sensitive path is not supported"). The conditional
+  paths cover every state in which the input can switch the output, so
+  only an unknown side input loses its delay.
+- The wires inside a partition from its output drivers to its pins, and
+  the top's wires to its own output ports, are not annotated.
+- The drivers without parasitics (149 a partition, 340 at the top) were not
+  examined one by one. ``check-flat-timing``'s mbist sessions on the same
+  netlists and extraction count no unannotated driver with a load.
+- The SDF error guard of ``sim-mbist-sdf`` (any ``SDF ERROR`` or ``VPI
+  error`` fails the run) has not been seen failing through ``make``.
+- ``sim-mbist-sdf`` is not among the own checks of ``make signoff``.

@@ -362,3 +362,4 @@ Records of the runs that decided something:
 - ``part_mutants.rst``: the partition's mutant survivors and the three attempts on them.
 - ``top_clock_tree.rst``: the top's planned clock trunk and reset trees, and the late port registers.
 - ``signoff_third_pass.rst``: both levels rebuilt with the last RTL changes, their signoff runs and the own checks.
+- ``mbist_netlist.rst``: the memory BIST on the final netlists with a fault in each macro, and back-annotated at slow and fast.
