@@ -197,9 +197,11 @@ AXI4-Lite port budgets below count from that arrival.
 
 .. note::
 
-   Measured on the final layouts, 4.141 ns insertion and 0.933 ns skew at
-   the slow corner (make check-clock, third signoff pass, commit 5cf55eb).
-   The skew exceeds the 0.8 ns limit, and the check fails on it.
+   Measured on the final layouts of release 1.0, 3.604 ns insertion and
+   0.710 ns skew at the slow corner, 1.603 ns and 0.322 ns at the fast corner
+   (``make check-clock`` in the clean-checkout build, top of commit a37aafe).
+   The mean ``clk`` arrival at the top's port registers is 2.933 ns at the
+   slow corner and 1.287 ns at the fast corner (signoff's clocks check).
 
 Test clocks
 ~~~~~~~~~~~
@@ -649,9 +651,9 @@ the RTL, where every ``scan_out`` is tied low.
      - 61
 
 The lengths were traced by ``checks/scan_chains.py`` on the final layouts of
-the third signoff pass, and ``make sim-scan-shift`` shifted a pattern through
-every chain in its traced number of cycles (run record "Third signoff pass:
-both levels rebuilt with the last RTL changes", section "Own checks"). Chain
+release 1.0, and ``make sim-scan-shift`` shifted a pattern through every
+chain in its traced number of cycles (run record "Fourth signoff pass:
+clean-checkout make signoff"). Chain
 11 begins with the six falling-edge flops of the TAP (``jtag_tdo``,
 ``jtag_tdo_enable`` and the update stage of the instruction register), so a
 bit takes 60 shift cycles from ``scan_in[11]`` to ``scan_out[11]``. Every
@@ -847,15 +849,17 @@ Open items
 ----------
 
 The block is released with the open items of ``signoff/pending``, each with
-its figure. The list below is that file at this commit and is replaced by
-the release's list.
+its figure:
 
-- ``lmap_top:slack``, setup at the slow corner in the distributor's
-  configuration mux
-- ``lmap_top:levels``, the partition's own run open on mutants alone
-- ``check-clock``, skew at the slow corner above 0.8 ns
-- ``check-flat-timing``, setup and hold of both levels' netlists timed
-  together
-- ``lmap_part:mutants:all``, partition mutants caught
+- ``lmap_part:mutants:all``, partition mutants caught, 24 of 30 in the
+  release run's draw against 26
+- ``lmap_top:levels``, the top's level check, open while the partition's own
+  run is open
 - ``bench-mbist-faults``, macro faults covered only by the memory BIST
-  simulations
+  simulations, not by the bench
+- ``sim-mbist-sdf``, no timing check evaluated in the back-annotated BIST runs
+
+The partition's timing view puts the recovery of ``rst_n`` at its flops
+about 0.43 ns nearer than flat timing finds it. The top's ECO bounds the
+reset path to each partition pin to 3.10 ns for this reason, and a user of
+the view elsewhere must allow the same margin.

@@ -9,10 +9,10 @@ partition's own drop below them. The specification allows 24 mV (2% of
 1.20 V) for the two together at 1.25 times the peak workload's current, on
 VDD and on VSS alike.
 
-The figures below come from ``make ir-workload`` at commit 47fea9e, run on
-the snapshot layouts of the ECO stage in ``/var/cache/lmap/snap``, since the
-final layouts are being rebuilt. The target reruns unchanged on the final
-databases (`Runs`_).
+The figures below come from ``make ir-workload`` on the final layouts of the
+clean-checkout build of release 1.0: the partition of commit 797f1ff and the
+top of commit a37aafe, with the sign-off extraction of those runs
+(``runs/signoff_fourth_pass.rst``).
 
 Static drop
 -----------
@@ -28,16 +28,16 @@ Static drop
      - share of the limit
    * - VDD
      - 0.620 mV
-     - 7.274 mV
-     - 7.894 mV
+     - 7.119 mV
+     - 7.739 mV
      - 24.0 mV
-     - 0.329
+     - 0.322
    * - VSS
      - 0.813 mV
-     - 7.392 mV
-     - 8.205 mV
+     - 7.531 mV
+     - 8.344 mV
      - 24.0 mV
-     - 0.342
+     - 0.348
 
 .. list-table:: Worst drop of each analysis
    :header-rows: 1
@@ -68,20 +68,20 @@ Static drop
      - 645.84, 487.62
    * - top
      - VDD
-     - 245.488 mW
-     - 5.819 mV (0.485%)
-     - 7.274 mV
-     - partition_antenna_411
+     - 245.003 mW
+     - 5.695 mV (0.475%)
+     - 7.119 mV
+     - FILLER_308_5751
      - Metal1
-     - 2874.00, 1164.24
+     - 2763.36, 1171.80
    * - top
      - VSS
-     - 245.488 mW
-     - 5.914 mV (0.493%)
-     - 7.392 mV
-     - FILLER_307_2782
+     - 245.003 mW
+     - 6.025 mV (0.502%)
+     - 7.531 mV
+     - clkbuf_3_7_1_clk_channel_west
      - Metal1
-     - 1338.24, 1168.02
+     - 909.36, 1175.97
 
 The partition's figure is that of its busiest instance (``u_part3``). The
 top's power includes each partition at the power of its own instance. Both
@@ -89,9 +89,8 @@ levels also stay inside their shares at the workload, 0.5% for the partition
 and 1.1% for the top.
 
 The top's worst terminals lie in the horizontal channel between the
-partition rows. At VSS the worst is among the channel's clock buffers, 160 um
-west of the vertical channel, and at VDD at the channel's east end, by the
-partition antenna cells. The partition's worst terminals lie in the core rows
+partition rows. At VSS the worst is a clock buffer of the channel's western
+register group, and at VDD a filler near the channel's east end. The partition's worst terminals lie in the core rows
 south of the macro band.
 
 Supply taps
@@ -108,67 +107,67 @@ Supply taps
    * - VDD
      - north 1/6
      - 498.56, 2023.76
-     - 48.030 mA
-     - 60.040 mA
+     - 47.890 mA
+     - 59.860 mA
    * - VDD
      - north 1/2
      - 1495.68, 2023.76
-     - 56.114 mA
-     - 70.148 mA
+     - 56.029 mA
+     - 70.041 mA
    * - VDD
      - north 5/6
      - 2492.80, 2023.76
      - 49.730 mA
-     - 62.160 mA
+     - 62.150 mA
    * - VDD
      - south 1/4
      - 747.84, 17.00
-     - 25.490 mA
-     - 31.870 mA
+     - 25.480 mA
+     - 31.850 mA
    * - VDD
      - south 3/4
      - 2243.52, 17.00
-     - 25.214 mA
-     - 31.510 mA
+     - 25.036 mA
+     - 31.306 mA
    * - VDD
      - all
      -
-     - 204.578 mA
-     - 255.728 mA
+     - 204.165 mA
+     - 255.207 mA
    * - VSS
      - north 1/6
      - 498.56, 2036.76
-     - 48.500 mA
-     - 60.620 mA
+     - 48.360 mA
+     - 60.450 mA
    * - VSS
      - north 1/2
      - 1495.68, 2036.76
-     - 55.348 mA
-     - 69.188 mA
+     - 55.268 mA
+     - 69.085 mA
    * - VSS
      - north 5/6
      - 2492.80, 2036.76
      - 46.880 mA
-     - 58.610 mA
+     - 58.600 mA
    * - VSS
      - south 1/4
      - 747.84, 4.00
-     - 27.330 mA
-     - 34.160 mA
+     - 27.320 mA
+     - 34.150 mA
    * - VSS
      - south 3/4
      - 2243.52, 4.00
-     - 26.510 mA
-     - 33.130 mA
+     - 26.340 mA
+     - 32.920 mA
    * - VSS
      - all
      -
-     - 204.568 mA
-     - 255.708 mA
+     - 204.168 mA
+     - 255.205 mA
 
 A tap's current is the sum of the solver's branch currents at the grid nodes
-that the tap holds. The five taps of each net add up to the die's 245.488 mW
-at 1.20 V (204.573 mA) within 0.01%, and the check fails beyond 1%. The
+that the tap holds. The five taps of each net add up to the die's 245.003 mW
+at 1.20 V (204.169 mA) within 0.01%, and the check fails beyond 1%. The
 three north taps carry about three quarters of each net's current.
 
 Current density
@@ -187,8 +186,8 @@ Current density
      - 1 mA/um
      - 0.307
      - VSS, 667.74, 562.93, 0.26 um wide
-     - 0.630
-     - VSS, 993.08, 11.64, 0.26 um wide
+     - 0.652
+     - VSS, 2117.34, 11.05, 0.26 um wide
    * - Via1
      - 0.4 mA a cut
      - 0.024
@@ -250,7 +249,7 @@ Current density
      - 0.420
      - VDD, 1495.00, 2023.76, 8.00 um wide
 
-Every shape of both grids stays under the bound, the worst at 0.630 of it.
+Every shape of both grids stays under the bound, the worst at 0.652 of it.
 The worst Metal1 shape of each level is 0.26 um wide, because the check takes
 the narrower of two touching shapes that hold a segment. The solver has no
 segment on Metal2 and Metal3 (nor on Metal4 in the top), where the grid has
@@ -268,7 +267,7 @@ Drop map
 
 The map shows the top's worst terminal drop in each 20 um square at the
 workload, VDD on the left and VSS on the right, on one colour scale from 0 to
-5.91 mV. The partitions are blank because their cells are analysed in the
+6.03 mV. The partitions are blank because their cells are analysed in the
 partition's own run, except for the dot at each partition's centre, the node
 at which the solver joins the partition's pins. The horizontal and vertical
 channels show the highest drop, and the drop is lowest around the south
@@ -293,17 +292,17 @@ Power at the workload
      - 2.30 mW
      - 54.648 mW
    * - top logic
-     - 7.59 mW
-     - 1.99 mW
-     - 17.4 mW
+     - 7.55 mW
+     - 2.17 mW
+     - 16.8 mW
      -
-     - 27.002 mW
+     - 26.517 mW
    * - die
      -
      -
      -
      -
-     - 245.488 mW
+     - 245.003 mW
 
 The four partitions draw 54.632, 54.580, 54.625 and 54.648 mW
 (``u_part0`` to ``u_part3``), since every channel carries the same DS3 traffic.
@@ -424,8 +423,8 @@ Comparison with the sign-off run
      - 54.648 mW
      - 47.18 mW
    * - top logic power
-     - 27.002 mW
-     - 26.69 mW
+     - 26.517 mW
+     - 26.12 mW (214.84 mW less four partitions)
    * - partition VDD drop
      - 0.496 mV, FILLER_88_1441
      - 0.447 mV, FILLER_88_1441
@@ -433,21 +432,20 @@ Comparison with the sign-off run
      - 0.651 mV
      - 0.602 mV
    * - top VDD drop
-     - 5.819 mV at 2874.00, 1164.24
-     - 5.26 mV at 2872.04, 1163.92
+     - 5.695 mV at 2763.36, 1171.80
+     - 5.10 mV at 2756.88, 1171.29
    * - top VSS drop
-     - 5.914 mV at 1338.24, 1168.02
-     - 5.31 mV at 1343.28, 1168.41
+     - 6.025 mV at 909.36, 1175.97
+     - 5.28 mV at 909.36, 1175.97
    * - current density at 1.25 times, worst share
-     - partition 0.307, top 0.630
-     - partition 0.298, top 0.559, from ``make check-current-density`` on
-       the sign-off run's current files in the snapshot
+     - partition 0.307, top 0.652
+     - partition 0.298, top 0.594, from ``make check-current-density`` on
+       the sign-off run's current files
 
-The sign-off figures are read from its power and ir outputs in the snapshot
-(``lmap_*_signoff_power``, ``lmap_*_signoff_ir``). The worst terminals are in
-the same places, and so is the top's worst Metal1 shape. Scaled by power, the sign-off drops give
-0.52 mV for the partition's VDD and 6.0 mV for the top's VDD, within 5% of
-this analysis.
+The sign-off figures are read from the power and ir results of the same
+clean-checkout runs. The worst terminals are in the same places. Scaled by
+power, the sign-off drops give 0.52 mV for the partition's VDD and 5.8 mV for
+the top's VDD, within 5% of this analysis.
 
 The partition's power is 16% higher here. The sequential cells take 22.5 mW
 against 20.0 mW, the macros 2.30 mW against 1.01 mW, and the combinational
@@ -484,25 +482,14 @@ set.
 Runs
 ----
 
-The figures come from this command at commit 47fea9e, with the snapshot's
-databases in place of the build's::
-
-    make -j3 ir-workload WORKLOAD_BUILD=/var/cache/lmap/irpeak/run_47fea9e \
-      WORKLOAD_PICTURE=runs/pictures/lmap_top_ir_workload.png \
-      WORKLOAD_PART_ODB=/var/cache/lmap/snap/part_eco/6_final.odb \
-      WORKLOAD_TOP_ODB=/var/cache/lmap/snap/top_eco/6_final.odb \
-      WORKLOAD_PART_NETLIST=/var/cache/lmap/snap/part_eco/6_final.v \
-      WORKLOAD_TOP_NETLIST=/var/cache/lmap/snap/top_eco/6_final.v \
-      WORKLOAD_PART_SDC=/var/cache/lmap/snap/part_eco/6_final.sdc \
-      WORKLOAD_TOP_SDC=/var/cache/lmap/snap/top_eco/6_final.sdc \
-      WORKLOAD_PART_SPEF=/var/cache/lmap/snap/part_parasitics/typ_1p20V_25C.spef \
-      WORKLOAD_TOP_SPEF=/var/cache/lmap/snap/top_parasitics/typ_1p20V_25C.spef \
-      WORKLOAD_PART_VIEW=/var/cache/lmap/snap/part_eco/lmap_part_typ.lib
-
-Without the overrides the target reads the final databases, netlists and SDC
-of both levels' ECO results and the sign-off run's typical SPEF, found as in
-``checks/checks.mk``. The resistance comparison is the same command with
-``WORKLOAD_RC=database`` and its own build folder.
+The figures come from ``make -j4 ir-workload`` in the clean checkout, after
+both levels' sign-off runs, with no overrides. The target reads the final
+databases, netlists and SDC of both levels' ECO results and the sign-off
+runs' typical SPEF, found as in ``checks/checks.mk``, and writes the picture
+to ``build/checks/workload``. The resistance comparison above was run on
+layouts of the third signoff pass (commit 47fea9e), with
+``WORKLOAD_RC=database`` and a build folder of its own, and was not repeated
+on the final layouts.
 
 .. list-table:: Run times (3 threads)
    :header-rows: 1
@@ -534,8 +521,6 @@ without layouts the target stops at ``netlist: FAIL missing input (none)``.
 Open points
 -----------
 
-- The figures are from the snapshot layouts. They must be rerun on the
-  rebuilt final layouts.
 - In the top each partition is one sink joined to all of its pins, so the
   solver ties the partition's pins of a net together inside it and spreads
   its current where the grid finds it easiest. The partition's own grid is

@@ -679,7 +679,36 @@ buffer beside that net. The reset and leaf steps then follow.
 
 The figures after the tree and at global route are in
 ``runs/top_clock_tree.rst``, and those across both levels on the final
-layout come from ``make check-clock``.
+layout come from ``make check-clock``. On the layouts of release 1.0 they are
+as follows (clean-checkout build, ``runs/signoff_fourth_pass.rst``).
+
+.. list-table:: Clock arrival at the registers and SRAMs, release 1.0
+   :header-rows: 1
+
+   * - group
+     - slow corner (ns)
+     - fast corner (ns)
+   * - top registers (4,302)
+     - 2.858 to 3.328
+     - 1.265 to 1.459
+   * - ``u_part0`` (3,660)
+     - 3.409 to 3.604
+     - 1.524 to 1.603
+   * - ``u_part1``
+     - 3.069 to 3.264
+     - 1.372 to 1.452
+   * - ``u_part2``
+     - 3.242 to 3.437
+     - 1.429 to 1.509
+   * - ``u_part3``
+     - 3.225 to 3.420
+     - 1.423 to 1.503
+   * - insertion, skew (limits 4.6 and 0.8)
+     - 3.604, 0.710
+     - 1.603, 0.322
+
+The mean arrival at the top's port registers, from which the port budgets
+count, is 2.933 ns at the slow corner and 1.287 ns at the fast corner.
 
 Reset trees
 ~~~~~~~~~~~

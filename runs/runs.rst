@@ -132,6 +132,16 @@ utilization. A dash marks a figure the stage does not give.
      - 0 (KLayout)
      - 24,008
      - 52.9%
+   * - clean checkout, synthesis to ECO, signoff
+     - 797f1ff
+     - signoff
+     - +0.119
+     - 0
+     - +0.011 (fast)
+     - -
+     - 0 (KLayout)
+     - 24,008
+     - 52.9%
 
 .. list-table:: Top ``lmap_top``
    :header-rows: 1
@@ -346,6 +356,36 @@ utilization. A dash marks a figure the stage does not give.
      - 0 (KLayout)
      - 23,204
      - -
+   * - clean checkout, distributor mux tree, global route
+     - 2a67281
+     - 5_1_grt
+     - +0.21 (worst slack)
+     - 0
+     - -
+     - 0
+     - -
+     - -
+     - -
+   * - the same, routed
+     - 2a67281
+     - 6_final
+     - +0.08 (worst slack)
+     - 0
+     - -
+     - 0
+     - 0
+     - -
+     - -
+   * - two-round ECO with the reset bound, signoff
+     - a37aafe
+     - signoff
+     - +0.243
+     - 0
+     - +0.044 (fast)
+     - -
+     - 0 (KLayout)
+     - 22,735
+     - -
 
 Records of the runs that decided something:
 
@@ -362,4 +402,5 @@ Records of the runs that decided something:
 - ``part_mutants.rst``: the partition's mutant survivors, the attempts on them, and the proofs of the two frame-slot survivors.
 - ``top_clock_tree.rst``: the top's planned clock trunk and reset trees, and the late port registers.
 - ``signoff_third_pass.rst``: both levels rebuilt with the last RTL changes, their signoff runs and the own checks.
+- ``signoff_fourth_pass.rst``: the clean-checkout ``make signoff`` of release 1.0, the distributor's mux, the clock tree across levels and flat timing.
 - ``mbist_netlist.rst``: the memory BIST on the final netlists with a fault in each macro, and back-annotated at slow and fast.

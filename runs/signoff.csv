@@ -21,16 +21,16 @@ lmap_top,bench_sdh_in_pct,58.466
 lmap_top,bench_sdh_out_pct,58.466
 lmap_top,bench_trib_in_pct,50.454
 lmap_top,bench_trib_out_pct,50.514
-lmap_top,cell_area_um2,542838
+lmap_top,cell_area_um2,536758
 lmap_top,core_area_um2,6.09617e+06
 lmap_top,die_area_um2,6.12858e+06
-lmap_top,excepted_endpoints,17920
+lmap_top,excepted_endpoints,17912
 lmap_top,exceptions,12
-lmap_top,hold_slack_ns,0.05073
+lmap_top,hold_slack_ns,0.044266
 lmap_top,max_delays_ns,47.518
 lmap_top,period_ns,7.518
-lmap_top,power_mw,215.406
-lmap_top,setup_slack_ns,-0.280426
-lmap_top,synth_cells,16232
-lmap_top,timed_endpoints,56444
-lmap_top,wire_length_um,1.96993e+06
+lmap_top,power_mw,214.844
+lmap_top,setup_slack_ns,0.242907
+lmap_top,synth_cells,16028
+lmap_top,timed_endpoints,56440
+lmap_top,wire_length_um,1.92119e+06

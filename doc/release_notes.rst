@@ -1,0 +1,91 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 is the first hand-off of Legnica-MAP, the E4, DS3 and E3 mapper
+and demapper of the STM-16 tributary chip: four hardened partitions
+(``lmap_part``, 24,008 placed instances each) and the top (``lmap_top``,
+22,735), 118,767 placed instances and eight SRAMs in all, in IHP SG13G2 at
+133 MHz. Its figures come from a clean-checkout ``make signoff``
+(``runs/signoff_fourth_pass.rst``): the partition built from a clean checkout
+of commit 797f1ff, the top built at commit 2a67281 with its ECO at commit
+a37aafe, and both levels signed off at a37aafe. Of the partition's inputs,
+only the top's part of ``scripts/floorplan.py`` changed between 797f1ff and
+a37aafe.
+
+The release is not signed off. The partition ends ``SIGNOFF OPEN`` on its
+mutant bar alone, and the top ends ``SIGNOFF OPEN`` on the levels check
+alone, which waits for the partition's run. ``signoff run --release`` was not
+run, since it fails on any open item.
+
+.. list-table:: Signoff at release 1.0
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - passed
+     - open
+     - setup, slow
+     - hold, fast
+     - power
+   * - ``lmap_part``
+     - OPEN
+     - 28
+     - mutants, 24 of 30 caught (at least 26)
+     - +0.119 ns
+     - +0.011 ns
+     - 47.18 mW
+   * - ``lmap_top``
+     - OPEN
+     - 29
+     - levels
+     - +0.243 ns
+     - +0.044 ns
+     - 214.8 mW with the partitions
+
+Contents
+~~~~~~~~
+
+* The RTL at full size with ``FILTER_ENGINES`` 1, the testbench with twelve
+  runs, and the reference model.
+* Constraints of both levels in the func, mbist, shift and capture modes.
+* The flow of both levels from RTL to GDS, with its ECO stages, and the
+  hand-off views (``make views``): GDS, LEF, Liberty at three corners,
+  netlists with and without supply pins, SPEF at three corners and the SDC of
+  each mode.
+* The project's own checks on the final layouts: flat timing across both
+  levels, the clock tree across levels, channels, current density, TopMetal2
+  spacing, four-state and scan-shift simulation, the memory BIST on the
+  netlists, the grid at the bench's workload and the mutant survivors'
+  equivalence.
+* Documents: the specification as built, interfaces, framing,
+  desynchronizer, design review, integration notes and the grid's results
+  at the workload.
+
+Changes since the third signoff pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The distributor reads the slot's configuration entry by index, which
+  closed the top's last setup path (-0.280 ns before).
+* The top's flow asks its clk output ports for 0.20 ns more hold, and its
+  ECO bounds the reset path to the partitions' ``rst_n`` pins, so that flat
+  timing meets hold and recovery.
+* The trunk and reset nets carry names of their own from the start, so the
+  ECO times the trunk on its extraction. The clock skew across levels fell
+  from 0.933 ns to 0.710 ns.
+* The floorplan check plans the top's growth at 35% where no routed top
+  exists, so a clean checkout builds.
+* The memory BIST runs on the netlists cover every macro one by one, and
+  some are back-annotated at the slow and fast corners.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* Mutants at the partition stay below the bar (``signoff/pending``).
+* The partition's timing views put the recovery of ``rst_n`` about 0.43 ns
+  nearer than flat timing finds it. An integrator timing the partition from
+  its Liberty view must allow for it.
+* The back-annotated BIST runs in Icarus evaluate no timing check.
+* The MBIST bench run cannot plant a macro fault from the ports.

@@ -12,78 +12,76 @@ distributor, an IEEE 1149.1 TAP and the memory BIST sequencer).
 
 ![Routed top](runs/pictures/lmap_top_route_small.png)
 
-The design is **not signed off**. Both levels were rebuilt this pass with
-the last RTL changes and signed off in every mode, as an incremental build
-(`runs/signoff_third_pass.rst`), not yet as a clean-checkout
-`make signoff`. The partition ends `SIGNOFF OPEN`: 28 checks pass and only
-mutants stay open. The top ends `SIGNOFF OPEN`: 28 checks pass, and slack
-(-0.280 ns at 3 endpoints) and levels are open. The figures below come from
-those runs: the partition's ECO layout built and signed off at c68c478, and
-the top's layout built at c68c478 with its ECO at c7e03a5, signed off at
-c7e03a5 with the pending list of 8f1bb67.
+This is release 1.0. Its figures come from a clean-checkout `make signoff`
+(`runs/signoff_fourth_pass.rst`; release notes in `doc/release_notes.rst`):
+the partition built from a clean checkout of 797f1ff, the top built at
+2a67281 with its ECO at a37aafe, and both signed off at a37aafe.
+**Release 1.0 is not signed off.** The partition ends `SIGNOFF OPEN` on
+mutants alone (24 of 30 caught in this run's draw, against 26), and the top
+ends `SIGNOFF OPEN` on levels alone, because the partition's run is open.
+Every other check of `signoff` passes at both levels (28 at the partition,
+29 at the top), and every project check passes. `signoff run --release`
+was not run, since an open item fails it.
 
 ## Targets and results
 
+All figures are from the clean-checkout run of `runs/signoff_fourth_pass.rst`
+named above.
+
 | target (specification) | required | measured | run |
 |---|---|---|---|
-| core clock at slow (1.08 V, 125 C), setup | slack >= 0 at 7.518 ns | partition +0.119 ns; top -0.280 ns (3 endpoints in the distributor's configuration mux); flat -0.280 ns | signoff of each level; `make check-flat-timing` |
-| hold at every corner | slack >= 0 | partition +0.011 ns; top +0.051 ns; flat -0.033 ns (fast) | as above |
-| recovery and removal | slack >= 0 | met at both levels, on reset trees built at placement | signoff slack |
-| AXI 66.5 MHz, TCK 10 MHz, scan shift 25 MHz | slack >= 0 | met in every mode at both levels | signoff slack |
+| core clock at slow (1.08 V, 125 C), setup | slack >= 0 at 7.518 ns | partition +0.119 ns; top +0.243 ns; flat +0.243 ns | signoff of each level; `make check-flat-timing` |
+| hold at every corner | slack >= 0 | partition +0.011 ns; top +0.044 ns; flat +0.044 ns (fast) | as above |
+| recovery and removal | slack >= 0 | met at both levels and flat | signoff slack; `make check-flat-timing` |
+| AXI 66.5 MHz, TCK 10 MHz, scan shift 25 MHz | slack >= 0 | met in every mode at both levels and flat | signoff slack; `make check-flat-timing` |
 | port budgets: SDH 3.0 ns, tributary 4.1 ns, AXI4-Lite 7.5 ns | in every functional mode | signoff's sdc, constrained and exceptions pass at both levels | signoff |
-| clock insertion delay, skew | <= 4.6 ns, <= 0.8 ns across levels | insertion 4.141 ns passes; skew 0.933 ns at slow fails (0.409 ns at fast): the ECO lifted the northern partitions 0.5 ns past the southern ones | `make check-clock` |
-| port registers' clock skew, clock slew | <= 0.5 ns; <= 150 ps at typical | 0.198 ns; 126.8 ps | signoff clocks |
+| clock insertion delay, skew | <= 4.6 ns, <= 0.8 ns across levels | insertion 3.604 ns, skew 0.710 ns at slow (0.322 ns at fast) | `make check-clock` |
+| port registers' clock skew, clock slew | <= 0.5 ns; <= 150 ps at typical | top 0.211 ns, 139.3 ps; partition 0.122 ns, 35.6 ps | signoff clocks |
 | outline | partition <= 1,230,000 um2, top <= 6,250,000 um2 | 1,206,286 um2 (1,450.56 x 831.60 um, frozen); 6,128,579 um2 (2,991.36 x 2,048.76 um, frozen) | signoff goals |
-| partition utilization | 52% | 52.9% | partition signoff goals |
-| channels between partitions | <= 30 um | 26.46 um horizontal, 29.76 um vertical | `make check-channels` |
-| static IR drop | partition 0.5%, top 1.1% at the workload | partition 0.050%; top 0.44% (5.3 mV) with the ten taps as sources and 47.18 mW a partition | signoff ir at each level |
-| straps and vias | < 70% of DC limits at 1.25 x | top 0.559, partition 0.298 of the bound, on the tap-fed analysis | `make check-current-density` |
-| both levels' drop and straps at the bench's workload | 24 mV together at 1.25 x; < 70% of DC limits | VSS 8.205 mV, VDD 7.894 mV; worst shape 0.630 of the bound, on the snapshot of the ECO layouts (`doc/results.rst`) | `make ir-workload` |
+| partition utilization | 52% | 52.9% | partition signoff |
+| channels between partitions | <= 30 um | 29.76 um | `make check-channels` |
+| static IR drop | partition 0.5%, top 1.1% at the workload | partition 0.050% (0.60 mV); top 0.44% (5.28 mV), with the ten taps as sources | signoff ir at each level |
+| straps and vias | < 70% of DC limits at 1.25 x | top 0.594, partition 0.298 of the bound | `make check-current-density` |
+| both levels' drop and straps at the bench's workload | 24 mV together at 1.25 x; < 70% of DC limits | VSS 8.344 mV, VDD 7.739 mV together; worst shape 0.652 of the bound | `make ir-workload` (`doc/results.rst`) |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | passes (3,713 shapes) | `make check-tm2-spacing` on the top's GDS |
-| DRC, LVS, antennas | clean | partition clean; top drc, lvs and antennas clean | signoff |
+| DRC, LVS, antennas | clean | clean at both levels | signoff |
 | tributary throughput | >= 50.4% each way | 50.454% in, 50.514% out | `+test=workload` |
 | SDH lane throughput | >= 58.4% each way | 58.466% in, 58.466% out | `+test=workload` |
-| mutants caught | 26 of 30 (and 14 of 20 in control logic) | partition 25 of 30 (control 16 of 20); top 28 of 30 (control 19 of 20) | signoff mutants |
-| power at the workload | reported | partition 47.18 mW; top 215.4 mW with the partitions | signoff power |
-| placed instances | about 17,000 a partition, 13,000 top | 24,008 a partition (FILTER_ENGINES 1), 23,204 top | the ECO databases |
+| mutants caught | 26 of 30 (and 14 of 20 in control logic) | partition 24 of 30 (control 16 of 20); top 28 of 30 (control 19 of 20) | signoff mutants |
+| power at the workload | reported | partition 47.18 mW; top 214.8 mW with the partitions | signoff power |
+| placed instances | about 17,000 a partition, 13,000 top | 24,008 a partition (FILTER_ENGINES 1), 22,735 top, 118,767 in all | the ECO databases |
 
 ## Status
 
 Closed: the specification (`doc/`), the reference model, the RTL at full
-size with its last changes (the two-cycle march and the counters'
-assertion), the testbench (all twelve runs pass at both levels, and
-coverage passes; the ramp run holds the output phase after a container move
-within 0.75 bit of the model's loop, and the RTL comes within 0.26 bit),
-the constraints of both levels in all four modes, synthesis with
+size, the testbench (all twelve runs pass at both levels, and coverage
+passes), the constraints of both levels in all four modes, synthesis with
 FILTER_ENGINES set from the count, the frozen outlines, grids, scan
-insertion, the planned clock trunk of the top and its reset trees, routing,
-the ECO stages and GDS of both levels, and the own checks that pass in
-`runs/signoff_third_pass.rst`. CI runs lock, design, bench, coverage and
-mutants at both levels, the partition to global placement with its flow
-checks, both early checks, the floorplan and reset-domain checks and the
-memory BIST runs on the RTL.
+insertion, the top's clock trunk and reset trees, routing, the ECO stages
+and GDS of both levels, the hand-off views (`make views`), the workload's
+IR and current-density results (`doc/results.rst`), the memory BIST on the
+final netlists (`runs/mbist_netlist.rst`), the integration notes
+(`doc/integration.rst`), and every project check on the final layouts. CI
+runs lock, design, bench, coverage and mutants at both levels, the
+partition to global placement with its flow checks, both early checks, the
+floorplan and reset-domain checks and the memory BIST runs on the RTL.
 
 Open, each with its figure in `signoff/pending`:
 
-- Top setup: -0.280 ns at 3 endpoints, inside the strip, from the
-  distributor's slot counter to its configuration data register through 24
-  levels of logic. The ECO's timing repair does not shorten the path, and the
-  RTL was not restructured.
-- `make check-clock`: skew 0.933 ns at the slow corner against 0.8. The
-  ECO's clock balance lifted the northern partitions' pins by five stages
-  each against their views' latency, and the flat timing puts them 0.5 ns
-  after the southern ones. Signoff's own clock checks pass at both levels.
-- `make check-flat-timing`: the same setup path, and -0.033 ns of hold at
-  the fast corner that the per-level runs do not see.
-- Mutants at the partition: 25 of 30 against 26, after three attempts
-  (`runs/part_mutants.rst`): no survivor changes any output in any cycle of
-  the runs.
+- Mutants at the partition: 24 of 30 in this run's draw (25 of 30 in
+  another draw of the same files), against 26. No survivor changes a pin of
+  the top under the inputs the specification allows, and
+  `make check-mutant-equiv` proves four of them equivalent at module level
+  (`runs/part_mutants.rst`). Signoff's own proof leaves them undecided or, for
+  one, finds a difference after a reset that spans no clock edge.
 - The top's levels check, while the partition's own run is OPEN.
-- The MBIST run cannot plant a macro fault from the ports, so failing macros
-  are simulated only in `make sim-mbist`, `make sim-mbist-netlist` and `make
-  sim-mbist-sdf`. Icarus does not evaluate the cell models' timing checks in
-  the back-annotated runs (`runs/mbist_netlist.rst`).
-- No clean-checkout `make signoff` has been run on this commit.
+- The MBIST bench run cannot plant a macro fault from the ports, so failing
+  macros are simulated only in `make sim-mbist`, `make sim-mbist-netlist`
+  and `make sim-mbist-sdf`. Icarus does not evaluate the cell models' timing
+  checks in the back-annotated runs (`runs/mbist_netlist.rst`).
+- The partitions' timing views put rst_n's recovery 0.43 ns nearer than flat
+  timing finds it. The top's ECO bounds the reset path to their pins instead,
+  and the views were not rebuilt.
 
 The specification's weaknesses found by reasoning are listed in
 `doc/design_review.rst` and `signoff/pending`.
