@@ -308,6 +308,63 @@ The four partitions draw 54.632, 54.580, 54.625 and 54.648 mW
 (``u_part0`` to ``u_part3``), since every channel carries the same DS3 traffic.
 Leakage is under 10 uW at each level.
 
+Memory BIST on the final netlists
+---------------------------------
+
+The memory BIST was run from the TAP on the top's final netlist with the
+four partitions' final netlists, as in the specification's BIST sequence,
+with faults planted in the SRAM model (``runs/mbist_netlist.rst`` gives the
+fault model and the run times). The runs below are those of the clean-checkout
+build of release 1.0 (``make sim-mbist-netlist`` among its own checks, and
+``make sim-mbist-sdf`` after it).
+
+.. list-table:: BIST runs on the final netlists
+   :header-rows: 1
+
+   * - run
+     - fault
+     - delays
+     - expected pass, flags
+     - result
+   * - ``pass``
+     - none
+     - zero delay
+     - 1, 0x00
+     - as expected
+   * - ``demap0`` to ``map3`` (eight runs)
+     - a stuck bit in one macro each
+     - zero delay
+     - 0, that macro's flag alone (0x01 to 0x80)
+     - as expected, each
+   * - ``all_map``, ``all_demap``
+     - a stuck bit in every partition's map store, or demap store
+     - zero delay
+     - 0, 0xaa and 0x55
+     - as expected
+   * - ``up``, ``down``
+     - a write that also writes the neighbouring word
+     - zero delay
+     - 0, 0x10 and 0x80
+     - as expected
+   * - ``pass``
+     - none
+     - SDF at the slow and at the fast corner
+     - 1, 0x00
+     - as expected at both
+   * - ``map1``
+     - a stuck bit in ``u_part1``'s map store
+     - SDF at the slow and at the fast corner
+     - 0, 0x08
+     - as expected at both
+
+The other eleven cases were run with zero delay only.
+
+Flags are bit 2k for partition k's demap store and bit 2k + 1 for its map
+store. Icarus Verilog 13 reads the SDF delays but evaluates no timing check
+of the cell models, so the annotated runs show that the BIST works with the
+extracted delays, not that the netlist meets its setup and hold. Those are
+judged by ``make check-flat-timing``, which passes in the mbist mode.
+
 Method
 ------
 

@@ -286,13 +286,54 @@ slow on the distributor's configuration path (``signoff/pending``) and
 ``sdh_out_data`` and ``sdh_out_payload`` outputs. Neither is on a BIST
 path.
 
+Release 1.0 layouts
+-------------------
+
+The runs above were made on the layouts of the third signoff pass. On the
+final layouts of the clean-checkout build of release 1.0
+(``runs/signoff_fourth_pass.rst``), ``make sim-mbist-netlist`` ran all
+thirteen cases among ``make signoff``'s own checks, and ``make -j4
+sim-mbist-sdf`` ran its four back-annotated runs afterwards, both without
+overrides. Every run gave its expected flags.
+
+.. list-table:: Back-annotated runs on the release 1.0 layouts
+   :header-rows: 1
+
+   * - run
+     - corner
+     - expected pass, flags
+     - observed pass, flags
+     - run time (s)
+   * - ``pass``
+     - slow
+     - 1, 0x00
+     - 1, 0x00
+     - 1,773
+   * - ``map1``
+     - slow
+     - 0, 0x08
+     - 0, 0x08
+     - 1,775
+   * - ``pass``
+     - fast
+     - 1, 0x00
+     - 1, 0x00
+     - 1,715
+   * - ``map1``
+     - fast
+     - 0, 0x08
+     - 0, 0x08
+     - 1,739
+
+The four runs took 30 minutes together at four threads, and the coupling
+runs and the other macros were again run with zero delay only.
+
 Not run, and weak points
 ------------------------
 
-- ``map1`` at the slow corner, which ``make sim-mbist-sdf`` includes, was
-  not run within the time given, since each run takes one thread and about
-  45 minutes. The coupling runs and the other macros were not run
-  back-annotated.
+- On the third pass's layouts, ``map1`` at the slow corner was not run. On
+  the release 1.0 layouts all four runs were made. The coupling runs and the
+  other macros were not run back-annotated.
 - Icarus ignores ``COND``, so each arc takes the delay of its unconditional
   path. Most arcs have the same delay in every condition, but some differ,
   for example 0.526 ns unconditional and 0.356 ns with the other input high

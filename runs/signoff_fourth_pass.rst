@@ -286,6 +286,8 @@ earlier run of the same files drew 29 in place of both (25 caught).
      - PASS, VSS 8.344 mV and VDD 7.739 mV at 1.25 times, worst shape 0.652
    * - ``check-views``
      - PASS, every view of both levels
+   * - ``sim-mbist-sdf`` (run after the build, ``make -j4``, 30 min)
+     - PASS, the clean run and ``u_part1``'s map store fault at slow and fast
 
 Open after this pass
 --------------------
@@ -295,6 +297,6 @@ Open after this pass
 - The partition's timing view is optimistic by about 0.43 ns on the recovery
   of ``rst_n``. The top's ECO works round it with a bound on the reset path,
   and the view itself was not corrected.
-- ``sim-mbist-sdf`` was not rerun on these layouts. Its three runs in
-  ``runs/mbist_netlist.rst`` are on the third pass's layouts.
+- The back-annotated BIST runs cover the clean run and one macro fault at
+  each corner, and Icarus evaluates no timing check in them.
 - The top's setup margin is 0.243 ns, on a counter's path in the strip.
