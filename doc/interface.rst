@@ -1210,6 +1210,41 @@ A request presented while ready is low is taken when ready rises and is never
 lost or half taken. After ``trst_n`` rises the TAP leaves Test-Logic-Reset at
 the first rising edge of ``tck`` with ``jtag_tms`` low.
 
+Leaving reset
+~~~~~~~~~~~~~
+
+Every register between a partition's inputs and its ``sdh_out``,
+``trib_out`` and event outputs has a reset, so a partition leaves reset with
+its answer paths empty, whatever they held before. Counted in ``clk`` edges
+from the first edge at which the partition's ``rst_n`` is high:
+
+* ``trib_out_valid``, ``trib_out_channel`` and ``trib_out_wait`` stay 0 up
+  to and including the values set at the third edge, since the grant, the
+  store's read and the answer stage take one edge each. ``trib_out_data``
+  takes the store's read port from the second edge on and has no defined
+  value without ``trib_out_valid``.
+* No request taken at or before the edge at which the reset acted is
+  answered. Each request taken after it is answered 10 cycles later.
+* ``evt_map_*`` and ``evt_demap_*`` stay 0 up to and including the values
+  set at the sixth edge, since the first edge decodes a slot from the
+  frame position that the reset left, and that slot reaches the event
+  outputs through five more stages.
+
+These hold for every reset, at the partition's own pins, and the top's
+``trib_out`` and ``sdh_out`` pins show them one edge later. In the
+functional modes the top's reset stages make every partition reset span at
+least two ``clk`` edges. In ``test_mode`` ``rst_n`` reaches the partitions
+straight from its port, so a low pulse between two ``clk`` edges clears
+every register that has a reset at once, with no edge in between.
+
+The bench applies such pulses in ``+test=reset_pulse``, with ``test_mode``
+high from power-on and ``scan_enable`` low. The clock gates are open there,
+so every word of the master copy takes the AXI write data in every ``aclk``
+cycle, and every counter loads in every cycle. The run therefore gives every
+channel the same setting (E3), so that each write leaves the master copy as
+written, writes the settings again after each round of pulses, and does not
+read the counters.
+
 Resets between clock domains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

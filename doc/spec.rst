@@ -1083,6 +1083,11 @@ in Verilator.
        it ends
    * - ``+test=reset_all``
      - the resets together from a random start state
+   * - ``+test=reset_pulse``
+     - ``test_mode`` from power-on with ``scan_enable`` low: ``rst_n``
+       pulses of 1 to 2 ns between two ``clk`` edges while the channels
+       carry traffic, and the reset response of `Interface <interface.rst>`__,
+       section "Leaving reset", after each
    * - ``+test=mbist``
      - a memory BIST run through the TAP over all eight macros and the
        result after a core reset. Failing macros are simulated by ``make

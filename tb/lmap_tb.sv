@@ -15,18 +15,23 @@ module lmap_tb;
 
   // clocks
   real period_ns = 7.518;
+  bit  aclk_divided = 1'b0;
   logic clk = 1'b0;
   logic aclk = 1'b0;
   logic tck = 1'b0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
+    aclk_divided = $test$plusargs("aclk_divided");
     #1;
     forever begin
+      // In test_mode the chip bypasses the aclk divider, so aclk is clk.
       clk = 1'b1;
-      aclk = ~aclk;
+      aclk = (test_mode && !aclk_divided) ? 1'b1 : ~aclk;
       #(period_ns / 2.0);
       clk = 1'b0;
+      if (test_mode && !aclk_divided)
+        aclk = 1'b0;
       #(period_ns / 2.0);
     end
   end
@@ -928,6 +933,90 @@ module lmap_tb;
         fail("sdh_out not quiet during rst_n");
     end
   end
+
+  // Reset pulses in test_mode. There rst_n reaches the partitions straight from its port, so a
+  // pulse between two clk edges clears every register that has a reset at once. The registers
+  // of the answer paths are then empty: trib_out and sdh_out carry nothing from the pulse's own
+  // cycle to the third edge after it, and no request taken before the pulse is answered.
+  longint pulse_cycle = -1;
+  logic   request_history [4][16];
+  logic   request_before_pulse [4][16];
+
+  initial
+    for (int k = 0; k < parts; k++)
+      for (int i = 0; i < 16; i++) begin
+        request_history[k][i] = 1'b0;
+        request_before_pulse[k][i] = 1'b0;
+      end
+
+  longint pulse_watch_cycle = 0;
+  longint trib_out_seen = 0;
+
+  always @(posedge clk) begin
+    pulse_watch_cycle++;
+    if (trib_out_valid !== '0)
+      trib_out_seen++;
+    for (int k = 0; k < parts; k++) begin
+      request_history[k][int'((pulse_watch_cycle - 1) % 16)] = sdh_out_request[k];
+      if (pulse_watch_cycle > 11) begin
+        if (request_before_pulse[k][int'((pulse_watch_cycle - 11) % 16)] && sdh_out_valid[k] !== 1'b0)
+          fail($sformatf("lane %0d answered the request of cycle %0d, taken before the reset pulse of cycle %0d",
+                         k, pulse_watch_cycle - 11, pulse_cycle));
+        request_before_pulse[k][int'((pulse_watch_cycle - 11) % 16)] = 1'b0;
+      end
+    end
+    if (pulse_cycle >= 0 && pulse_watch_cycle - 1 >= pulse_cycle && pulse_watch_cycle - 1 <= pulse_cycle + 3) begin
+      if (trib_out_valid !== '0 || trib_out_channel !== '0 || trib_out_wait !== '0)
+        fail($sformatf("trib_out not quiet %0d cycles after the reset pulse: valid %b channel %h wait %h",
+                       pulse_watch_cycle - 1 - pulse_cycle, trib_out_valid, trib_out_channel, trib_out_wait));
+      if (sdh_out_valid !== '0 || sdh_out_payload !== '0 || sdh_out_start !== '0 || sdh_out_data !== '0)
+        fail($sformatf("sdh_out not quiet %0d cycles after the reset pulse", pulse_watch_cycle - 1 - pulse_cycle));
+    end
+  end
+
+  // rst_n low for 1 to 2 ns in the low half of a clk cycle, in test_mode only
+  task automatic reset_pulse();
+    longint n;
+    longint first;
+    if (test_mode !== 1'b1)
+      fail("reset_pulse outside test_mode");
+    @(negedge clk);
+    #(0.3 + random_ns(1.0));
+    n = pulse_watch_cycle;
+    rst_n = 1'b0;
+    for (int k = 0; k < parts; k++)
+      for (longint j = n - 10; j < n; j++)
+        if (j >= 0)
+          request_before_pulse[k][int'(j % 16)] = request_history[k][int'(j % 16)];
+    pulse_cycle = n;
+    expect_answers = 1'b0;
+    g_part[0].u_lane.forgive_answers();
+    g_part[1].u_lane.forgive_answers();
+    g_part[2].u_lane.forgive_answers();
+    g_part[3].u_lane.forgive_answers();
+    lane_watch(1'b0);
+    #(1.0 + random_ns(1.0));
+    rst_n = 1'b1;
+    lane_watch(1'b1);
+    counter_base();
+    for (int k = 0; k < parts; k++) begin
+      lane_restart[k] = '1;
+      realign[k] = '1;
+    end
+    clk_edge(4);
+    expect_answers = 1'b1;
+    for (int k = 0; k < parts; k++) begin
+      lane_restart[k] = '0;
+      realign[k] = '0;
+    end
+    clk_edge(16);
+    first = lane_first_answer(0);
+    for (int k = 1; k < 4; k++)
+      if (lane_first_answer(k) != first)
+        fail($sformatf("lane %0d first answered the request of cycle %0d after the pulse, lane 0 that of cycle %0d",
+                       k, lane_first_answer(k), first));
+    $display("bench: reset pulse in cycle %0d, first request answered from cycle %0d", n, first);
+  endtask
 
   function automatic real random_ns(input real limit);
     return real'($urandom_range(0, 1000)) * limit / 1000.0;
@@ -1943,6 +2032,40 @@ module lmap_tb;
     check_counters();
   endtask
 
+  // test_mode (capture, scan_enable low) from power-on. The clock gates are open there, so every
+  // word of the master copy takes the AXI write data in every aclk cycle, and the counters load in
+  // every cycle. With one setting for every channel (E3), each write still leaves the master copy
+  // as written. Each round waits for tributary bytes to leave, pulses rst_n between two clk edges
+  // three times, which also clears the shadows, and writes the settings again. The lane and
+  // tributary checks stay on; the counters are not read.
+  task automatic test_reset_pulse();
+    for (int c = 0; c < registers; c++)
+      config_word[c] = 3'b011;
+    set_ppm(20);
+    configure();
+    start_lanes(0);
+    schedule_sources();
+    wait_aligned(16, 5 * frame_cycles);
+    for (int round = 0; round < 8; round++) begin
+      longint seen;
+      longint deadline;
+      seen = (round == 0) ? 0 : trib_out_seen;
+      deadline = cycle + 3 * frame_cycles;
+      while (trib_out_seen - seen < 100 && cycle < deadline)
+        clk_edge(64);
+      if (trib_out_seen - seen < 100)
+        fail($sformatf("only %0d tributary bytes left in round %0d before its reset pulses", trib_out_seen - seen,
+                       round));
+      clk_edge($urandom_range(50, 2000));
+      for (int i = 0; i < 3; i++) begin
+        reset_pulse();
+        clk_edge($urandom_range(20, 400));
+      end
+      configure();
+    end
+    park_lanes();
+  endtask
+
   task automatic test_reset_axi();
     logic [31:0] data;
     logic [1:0] response;
@@ -2247,6 +2370,7 @@ module lmap_tb;
       "workload", "e3", "e4", "mixed", "mbist": watchdog_cycles = 200000;
       default: watchdog_cycles = 400000;
     endcase
+    test_mode = (test_name == "reset_pulse");
     power_on();
     case (test_name)
       "workload":   test_workload();
@@ -2256,6 +2380,7 @@ module lmap_tb;
       "ramp":       test_ramp();
       "drift":      test_drift();
       "reset_core": test_reset_core();
+      "reset_pulse": test_reset_pulse();
       "reset_axi":  test_reset_axi();
       "reset_tap":  test_reset_tap();
       "reset_all":  test_reset_all();
