@@ -24,7 +24,6 @@
       "test=reset_axi": "+test=reset_axi +verilator+error+limit+1000",
       "test=reset_tap": "+test=reset_tap +verilator+error+limit+1000",
       "test=reset_all": "+test=reset_all +verilator+error+limit+1000",
-      "test=reset_pulse": "+test=reset_pulse +verilator+error+limit+1000",
       "test=mbist": "+test=mbist +verilator+error+limit+1000",
       "test=registers": "+test=registers +verilator+error+limit+1000"
     }

@@ -1237,13 +1237,15 @@ least two ``clk`` edges. In ``test_mode`` ``rst_n`` reaches the partitions
 straight from its port, so a low pulse between two ``clk`` edges clears
 every register that has a reset at once, with no edge in between.
 
-The bench applies such pulses in ``+test=reset_pulse``, with ``test_mode``
-high from power-on and ``scan_enable`` low. The clock gates are open there,
-so every word of the master copy takes the AXI write data in every ``aclk``
-cycle, and every counter loads in every cycle. The run therefore gives every
-channel the same setting (E3), so that each write leaves the master copy as
-written, writes the settings again after each round of pulses, and does not
-read the counters.
+The bench applies such pulses at the end of ``+test=e3``, in ``test_mode``
+with ``scan_enable`` low, entered with the lanes parked. The clock gates are
+open there, so every word of the master copy takes the AXI write data in
+every ``aclk`` cycle, and every counter loads in every cycle. The run
+therefore gives every channel the same setting (E3), so that each write
+leaves the master copy as written, writes the settings again after each
+round of pulses, and does not read the counters. It checks the ``trib_out``
+and ``sdh_out`` rules at the top's pins. The event outputs reach no pin of
+the top, so no bench run checks their rule.
 
 Resets between clock domains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

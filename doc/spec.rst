@@ -1066,7 +1066,10 @@ in Verilator.
        ``sdh_out_pct`` (lowest over the partitions, in percent of ``clk``
        cycles) and gives the activity for power.
    * - ``+test=e3``
-     - E3 channels
+     - E3 channels, then the same traffic in ``test_mode`` with
+       ``scan_enable`` low, entered with the lanes parked: ``rst_n`` pulses
+       of 1 to 2 ns between two ``clk`` edges, and the reset response of
+       `Interface <interface.rst>`__, section "Leaving reset", after each
    * - ``+test=e4``
      - E4 channels
    * - ``+test=mixed``
@@ -1083,11 +1086,6 @@ in Verilator.
        it ends
    * - ``+test=reset_all``
      - the resets together from a random start state
-   * - ``+test=reset_pulse``
-     - ``test_mode`` from power-on with ``scan_enable`` low: ``rst_n``
-       pulses of 1 to 2 ns between two ``clk`` edges while the channels
-       carry traffic, and the reset response of `Interface <interface.rst>`__,
-       section "Leaving reset", after each
    * - ``+test=mbist``
      - a memory BIST run through the TAP over all eight macros and the
        result after a core reset. Failing macros are simulated by ``make

@@ -1142,6 +1142,8 @@ module lmap_tb;
     run_loop(-3 * frame_cycles, 24);
     $display("bench: partitions 0 and 3 as twins, %0d trib_out bytes alike, %0d cycles differ", twin_bytes,
              twin_mismatches);
+    twins = 1'b0;
+    test_reset_pulse();
   endtask
 
   task automatic test_e4();
@@ -2032,24 +2034,28 @@ module lmap_tb;
     check_counters();
   endtask
 
-  // test_mode (capture, scan_enable low) from power-on. The clock gates are open there, so every
-  // word of the master copy takes the AXI write data in every aclk cycle, and the counters load in
-  // every cycle. With one setting for every channel (E3), each write still leaves the master copy
-  // as written. Each round waits for tributary bytes to leave, pulses rst_n between two clk edges
-  // three times, which also clears the shadows, and writes the settings again. The lane and
-  // tributary checks stay on; the counters are not read.
+  // The same E3 traffic in test_mode (capture, scan_enable low), entered with the lanes parked.
+  // The clock gates are open there, so every word of the master copy takes the AXI write data in
+  // every aclk cycle, and the counters load in every cycle. With one setting for every channel
+  // (E3), each write still leaves the master copy as written. A first pulse clears the parked
+  // partitions, and the settings and traffic start again. Each round waits for 100 tributary
+  // bytes to leave at the top's pins, pulses rst_n between two clk edges three times, which also
+  // clears the shadows, and writes the settings again. The lane checks stay on; the counters are
+  // not read.
   task automatic test_reset_pulse();
+    test_mode = 1'b1;
+    clk_edge(8);
+    reset_pulse();
     for (int c = 0; c < registers; c++)
       config_word[c] = 3'b011;
-    set_ppm(20);
     configure();
+    for (int k = 0; k < parts; k++)
+      source_enable[k] = '1;
     start_lanes(0);
-    schedule_sources();
-    wait_aligned(16, 5 * frame_cycles);
     for (int round = 0; round < 8; round++) begin
       longint seen;
       longint deadline;
-      seen = (round == 0) ? 0 : trib_out_seen;
+      seen = trib_out_seen;
       deadline = cycle + 3 * frame_cycles;
       while (trib_out_seen - seen < 100 && cycle < deadline)
         clk_edge(64);
@@ -2367,10 +2373,9 @@ module lmap_tb;
     void'($value$plusargs("filter_engines=%d", filter_engines));
     void'($urandom(seed));
     case (test_name)
-      "workload", "e3", "e4", "mixed", "mbist": watchdog_cycles = 200000;
+      "workload", "e4", "mixed", "mbist": watchdog_cycles = 200000;
       default: watchdog_cycles = 400000;
     endcase
-    test_mode = (test_name == "reset_pulse");
     power_on();
     case (test_name)
       "workload":   test_workload();
@@ -2380,7 +2385,6 @@ module lmap_tb;
       "ramp":       test_ramp();
       "drift":      test_drift();
       "reset_core": test_reset_core();
-      "reset_pulse": test_reset_pulse();
       "reset_axi":  test_reset_axi();
       "reset_tap":  test_reset_tap();
       "reset_all":  test_reset_all();
