@@ -153,6 +153,67 @@ stayed undecided after 600 s, so its level keeps one frame. Its inverted
 bit is not a plain copy of the original one, because it toggles in every
 held cycle, so a register correspondence cannot pair the two.
 
+Reset pulses in test_mode
+-------------------------
+
+Signoff 1.6d draws the same set in every run of these files (two runs of
+``--only mutants`` at 483a40c, 24 of 30, survivors 11, 18, 22, 24, 28 and
+32). Three of them (11, 22 and 32) are registers without their reset, which
+differ only after a reset that spans no clock edge. In ``test_mode`` the
+top passes ``rst_n`` straight to the partitions, so such a reset is one that
+the chip can take, and scan patterns that exercise the reset pins apply it. The
+specification now states the reset response at the pins
+(`doc/interface.rst`, section "Leaving reset"), and ``+test=e3`` ends with a
+test-mode phase that checks it: with the lanes parked, ``test_mode`` rises,
+a first pulse clears the partitions, the E3 settings are written again, and
+eight rounds of traffic each end in three ``rst_n`` pulses of 1 to 2 ns in
+the low half of a ``clk`` cycle (25 pulses in all). The bench checks at the
+top's pins that ``trib_out`` (valid, channel, wait) and ``sdh_out`` stay
+quiet to the third edge after each pulse, and that no request taken before
+a pulse is answered.
+
+In ``test_mode`` the clock gates are open, and the top's master copy and
+counters have no enable of their own behind them, so every master-copy word
+takes the AXI write data in every ``aclk`` cycle. A first version of the run
+configured mixed rates in ``test_mode`` and read back::
+
+    bench: CHANNEL_CONFIG in test_mode: 0x030 reads 00000001, expected 00000003
+
+The run therefore gives every channel the same setting and does not read the
+counters.
+
+Two versions of the run were rejected by signoff's design check before the
+present one::
+
+    fail bench/runs: 13 runs (at most 12)
+    fail bench/inside: 1 places where the bench reaches inside the design: tb/lmap_tb_part_reset.sv:48 bind lmap_part
+
+The first had the pulses as a run of their own, the second added a checker
+bound into ``lmap_part`` that judged the event outputs at the partition's
+pins. With that checker, ``--only lock,design,bench,coverage,mutants`` at
+bf53c98 caught 27 of 30 (survivors 18, 24 and 28) and reported the pending
+row as stale. The pulses now close ``+test=e3``, and the event outputs' rule
+is stated but not checked, since no pin of the top shows them.
+
+The bench run alone, on signoff's mutant build of the draw above with the
+present bench (``+test=e3``, one mutant at a time):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - first failure
+   * - none
+     - passes
+   * - 11 (``answer_channel`` unreset)
+     - ``trib_out not quiet 2 cycles after the reset pulse: valid 0000 channel 0a80 wait 0000``
+   * - 22 (``fetch_valid`` unreset)
+     - ``lane 0 answered the request of cycle 107792, taken before the reset pulse of cycle 107797``
+   * - 32 (``position_tug`` unreset)
+     - passes (its difference reaches only ``evt_map_channel``)
+   * - 18, 24, 28
+     - pass
+
 Results
 -------
 
