@@ -1066,7 +1066,10 @@ in Verilator.
        ``sdh_out_pct`` (lowest over the partitions, in percent of ``clk``
        cycles) and gives the activity for power.
    * - ``+test=e3``
-     - E3 channels
+     - E3 channels, then the same traffic in ``test_mode`` with
+       ``scan_enable`` low, entered with the lanes parked: ``rst_n`` pulses
+       of 1 to 2 ns between two ``clk`` edges, and the reset response of
+       `Interface <interface.rst>`__, section "Leaving reset", after each
    * - ``+test=e4``
      - E4 channels
    * - ``+test=mixed``
