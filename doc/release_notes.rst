@@ -1,6 +1,42 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 is signed off: ``SIGNOFF PASS`` at the partition and at the top,
+in the normal run and under ``signoff run --release``
+(``runs/signoff_fifth_pass.rst``). Its layouts are those of release 1.0,
+rebuilt by an uninterrupted clean-checkout ``make signoff`` of commit 483a40c:
+the final databases of both levels have the same sha1 as release 1.0's, and
+every recorded figure is unchanged. Both levels were signed off on that build
+at commit 1e50f6d, which differs from 483a40c only in the bench, the
+documents and ``signoff/pending``.
+
+What changed since release 1.0:
+
+* ``+test=e3`` ends with a phase in ``test_mode``, entered with the lanes
+  parked, in which ``rst_n`` pulses for 1 to 2 ns between two ``clk`` edges
+  (25 pulses over eight rounds of E3 traffic). The bench checks at the top's
+  pins that ``trib_out`` and ``sdh_out`` stay quiet to the third edge after
+  each pulse and that no request taken before a pulse is answered. This
+  catches the partition's registers that lose their reset in the mutant
+  draw, which no earlier run reached, and the partition meets its mutant bar
+  (27 of 30 in the signoff run of record, 26 of 30 in the other draw).
+* ``doc/interface.rst`` states the reset response at the partition's pins
+  (section "Leaving reset"), and the test-mode limits of the run: the open
+  clock gates make the master copy take the AXI write data in every cycle,
+  so the run gives every channel the same setting and does not read the
+  counters.
+* ``signoff/pending`` no longer lists the partition's mutants or the top's
+  levels check.
+
+Open in release 1.1: the event outputs' reset rule is checked by no bench
+run, since no pin of the top shows those outputs; the partitions' timing
+views are optimistic on rst_n's recovery, which the top's ECO works round;
+the MBIST bench run cannot plant a macro fault, and Icarus evaluates no
+timing check in the back-annotated BIST runs.
+
 Release 1.0
 -----------
 

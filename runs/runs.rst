@@ -404,3 +404,4 @@ Records of the runs that decided something:
 - ``signoff_third_pass.rst``: both levels rebuilt with the last RTL changes, their signoff runs and the own checks.
 - ``signoff_fourth_pass.rst``: the clean-checkout ``make signoff`` of release 1.0, the distributor's mux, the clock tree across levels and flat timing.
 - ``mbist_netlist.rst``: the memory BIST on the final netlists with a fault in each macro, and back-annotated at slow and fast.
+- ``signoff_fifth_pass.rst``: the clean-checkout ``make signoff`` of 483a40c, the reset-pulse bench that meets the partition's mutant bar, and both levels' ``SIGNOFF PASS`` (release 1.1).

@@ -12,21 +12,23 @@ distributor, an IEEE 1149.1 TAP and the memory BIST sequencer).
 
 ![Routed top](runs/pictures/lmap_top_route_small.png)
 
-This is release 1.0. Its figures come from a clean-checkout `make signoff`
-(`runs/signoff_fourth_pass.rst`; release notes in `doc/release_notes.rst`):
-the partition built from a clean checkout of 797f1ff, the top built at
-2a67281 with its ECO at a37aafe, and both signed off at a37aafe.
-**Release 1.0 is not signed off.** The partition ends `SIGNOFF OPEN` on
-mutants alone (24 of 30 caught in this run's draw, against 26), and the top
-ends `SIGNOFF OPEN` on levels alone, because the partition's run is open.
-Every other check of `signoff` passes at both levels (28 at the partition,
-29 at the top), and every project check passes. `signoff run --release`
-was not run, since an open item fails it.
+This is release 1.1, signed off at both levels: `SIGNOFF PASS` for the
+partition and for the top, also under `signoff run --release`
+(`runs/signoff_fifth_pass.rst`). Its layouts come
+from an uninterrupted clean-checkout `make signoff` of 483a40c (3 h 58 min),
+whose own signoffs ended OPEN on the partition's mutants and, through them,
+the top's levels check. The same build was then signed off again at
+1e50f6d, which adds the test-mode reset pulses to the bench
+(`runs/part_mutants.rst`). Between the two commits only the bench, the
+documents and `signoff/pending` differ; no input of a flow stage changed.
+The final databases of both levels are sha1-identical to those of
+release 1.0. Release notes are in `doc/release_notes.rst`.
 
 ## Targets and results
 
-All figures are from the clean-checkout run of `runs/signoff_fourth_pass.rst`
-named above.
+All figures are from the runs of `runs/signoff_fifth_pass.rst` named above:
+the layout and electrical figures from the clean-checkout build of 483a40c,
+signed off at 1e50f6d, and the project checks on that build.
 
 | target (specification) | required | measured | run |
 |---|---|---|---|
@@ -47,7 +49,7 @@ named above.
 | DRC, LVS, antennas | clean | clean at both levels | signoff |
 | tributary throughput | >= 50.4% each way | 50.454% in, 50.514% out | `+test=workload` |
 | SDH lane throughput | >= 58.4% each way | 58.466% in, 58.466% out | `+test=workload` |
-| mutants caught | 26 of 30 (and 14 of 20 in control logic) | partition 24 of 30 (control 16 of 20); top 28 of 30 (control 19 of 20) | signoff mutants |
+| mutants caught | 26 of 30 (and 14 of 20 in control logic) | partition 27 of 30 (control 16 of 20; 26 of 30 in the other draw of the same files); top 28 of 30 (control 19 of 20) | signoff mutants |
 | power at the workload | reported | partition 47.18 mW; top 214.8 mW with the partitions | signoff power |
 | placed instances | about 17,000 a partition, 13,000 top | 24,008 a partition (FILTER_ENGINES 1), 22,735 top, 118,767 in all | the ECO databases |
 
@@ -58,23 +60,17 @@ size, the testbench (all twelve runs pass at both levels, and coverage
 passes), the constraints of both levels in all four modes, synthesis with
 FILTER_ENGINES set from the count, the frozen outlines, grids, scan
 insertion, the top's clock trunk and reset trees, routing, the ECO stages
-and GDS of both levels, the hand-off views (`make views`), the workload's
-IR and current-density results (`doc/results.rst`), the memory BIST on the
-final netlists (`runs/mbist_netlist.rst`), the integration notes
-(`doc/integration.rst`), and every project check on the final layouts. CI
-runs lock, design, bench, coverage and mutants at both levels, the
-partition to global placement with its flow checks, both early checks, the
-floorplan and reset-domain checks and the memory BIST runs on the RTL.
+and GDS of both levels, signoff at both levels, the hand-off views
+(`make views`), the workload's IR and current-density results
+(`doc/results.rst`), the memory BIST on the final netlists
+(`runs/mbist_netlist.rst`), the integration notes (`doc/integration.rst`),
+and every project check on the final layouts. CI runs lock, design, bench,
+coverage and mutants at both levels, the partition to global placement with
+its flow checks, both early checks, the floorplan and reset-domain checks
+and the memory BIST runs on the RTL.
 
-Open, each with its figure in `signoff/pending`:
+Open weaknesses (`signoff/pending` lists the first, the BIST items):
 
-- Mutants at the partition: 24 of 30 in this run's draw (25 of 30 in
-  another draw of the same files), against 26. No survivor changes a pin of
-  the top under the inputs the specification allows, and
-  `make check-mutant-equiv` proves four of them equivalent at module level
-  (`runs/part_mutants.rst`). Signoff's own proof leaves them undecided or, for
-  one, finds a difference after a reset that spans no clock edge.
-- The top's levels check, while the partition's own run is OPEN.
 - The MBIST bench run cannot plant a macro fault from the ports, so failing
   macros are simulated only in `make sim-mbist`, `make sim-mbist-netlist`
   and `make sim-mbist-sdf`. Icarus does not evaluate the cell models' timing
@@ -82,6 +78,19 @@ Open, each with its figure in `signoff/pending`:
 - The partitions' timing views put rst_n's recovery 0.43 ns nearer than flat
   timing finds it. The top's ECO bounds the reset path to their pins instead,
   and the views were not rebuilt.
+- The partition's mutant bar is met at its minimum in one of the two draws
+  that signoff makes of these files (26 of 30; the other gives 27). The
+  survivors are 18 and 24, which no legal input reaches, the TUG-3 column
+  constant, which `make check-mutant-equiv` proves equivalent, and, in one
+  draw, 32 (`position_tug` unreset), whose difference reaches only
+  `evt_map_channel`, which no pin of the top shows and the bench may not
+  read inside the design.
+- The rule for the event outputs after a reset (`doc/interface.rst`,
+  section "Leaving reset") is stated but checked by no bench run, for the
+  same reason.
+- The clean-checkout `make signoff` of record is of 483a40c; its signoffs
+  were repeated at 1e50f6d on the same build rather than in a second
+  uninterrupted run.
 
 The specification's weaknesses found by reasoning are listed in
 `doc/design_review.rst` and `signoff/pending`.
@@ -91,7 +100,7 @@ The specification's weaknesses found by reasoning are listed in
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog: `part/` the partition, `top/` the top logic, `common/` the clock-gate, synchronizer and reset-synchronizer wrappers |
-| `tb/` | the self-checking top-level testbench (twelve runs) |
+| `tb/` | the self-checking top-level testbench (twelve runs; `+test=e3` ends with rst_n pulses in test_mode) |
 | `model/` | the Python reference model and its tests; `model/make_cases.py` writes `tests/cases/` |
 | `constraints/` | SDC by level and mode (func, mbist, shift, capture) and the flow's SDC |
 | `flow/`, `scripts/` | OpenROAD-flow-scripts configuration and Tcl hooks, floorplan generation and the floorplan check |
