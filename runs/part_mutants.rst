@@ -285,17 +285,16 @@ design,bench`` passed (design 14 of 14, bench 17 of 17, 68 s).
 Not done
 --------
 
-The unreset survivors (11, 22 and 32) differ only after a reset that spans
-no clock edge. In a trace with ``test_mode`` high and a 1 ns ``rst_n`` pulse
-between edges, 11 showed on ``trib_out_channel`` and 32 on
-``evt_map_channel``, both with their valid output low, and 22 answered a
-request made before the pulse. ``test_mode`` is static and capture is timed
-at 40 ns, so no bench run does this, and the case belongs to the scan
-patterns of the netlist. Gate-level simulation was not run with the new
-check.
+An earlier version of this record left the unreset survivors (11, 22 and
+32) to the scan patterns of the netlist, since ``test_mode`` is static and
+no bench run then pulsed ``rst_n`` between edges. Section "Reset pulses in
+test_mode" above replaces that: ``+test=e3`` now does so at the functional
+period (the run is zero-delay, so the 40 ns capture timing does not enter),
+and gate-level simulation passes with it at both levels.
 
-The bar of 26 is still not met. Of the survivors in either draw, 28 (29)
-and 32 are now proved equivalent by the project's check, 11 and 22 were
-before, and 18 and 24 rest on the reasoning above. Signoff's own proof
-finds 22 different (``proof22.log``, frame 25) and leaves the others
-undecided in its fixed limit, so all of them stay survivors in its count.
+The bar of 26 is met: 27 of 30 in the signoff run of record
+(``runs/signoff_fifth_pass.rst``) and 26 of 30 in the other draw. 18 and 24
+still rest on the reasoning above, the TUG-3 constant (28 or 29) on
+``make check-mutant-equiv``, and 32, in the draw that has it, on the same
+check; its difference reaches only ``evt_map_channel``, which the bench
+cannot see.
