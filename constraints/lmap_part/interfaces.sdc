@@ -33,16 +33,20 @@ set outside_min -0.8
 # output budget already holds the data past that skew, so it is not counted again.
 set pass_min 0.0
 
+# rst_n comes only from the top's core reset register through the top's reset tree,
+# whose clock-to-output and ten buffer stages put it about 0.8 ns after the
+# partitions' mean clk arrival at the fast corner. Its removal budget is 0.4 ns, so
+# the flow's hold repair puts no delay cells on the reset branches, which would
+# only lengthen recovery.
+set reset_min 0.4
+
 # clk
-# rst_n leaves the top's last reset register in the same cycle at every level, so
-# here it is an ordinary input, checked for recovery and removal at its flops.
 set inputs [get_ports {
     trib_in_valid trib_in_channel trib_in_data
     sdh_in_valid sdh_in_payload sdh_in_start sdh_in_frame sdh_in_data
     sdh_out_request sdh_out_frame
     cfg_write cfg_partition cfg_address cfg_data part_id
     bist_mode bist_command
-    rst_n
 }]
 set outputs [get_ports {
     trib_out_valid trib_out_channel trib_out_data trib_out_wait
@@ -55,6 +59,10 @@ set_input_delay {*}$clk_arrival -max $outside_max $inputs
 set_input_delay {*}$clk_arrival -min $outside_min $inputs
 set_output_delay {*}$clk_arrival -max $outside_max $outputs
 set_output_delay {*}$clk_arrival -min $outside_min $outputs
+
+# reset
+set_input_delay {*}$clk_arrival -max $outside_max [get_ports rst_n]
+set_input_delay {*}$clk_arrival -min $reset_min [get_ports rst_n]
 
 # memory bist pass chain
 set_input_delay {*}$clk_arrival -max $pass_max [get_ports bist_pass_in]
