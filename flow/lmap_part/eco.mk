@@ -35,24 +35,52 @@ $(PART_ECO_RESULTS)/6_final.gds: $(PART_ECO_RESULTS)/6_final.odb
 part-eco: $(PART_ECO_RESULTS)/6_final.odb $(PART_ECO_RESULTS)/6_final.gds
 
 # timing views
-# write_timing_model counts an input's driving cell into every arc, the clock's
-# too, so the views are written from the final constraints without them. Each
-# corner runs in a session of its own, since with several corners loaded the
-# fast view takes the slow clock to output.
+# Each corner is written in a session of its own, since with several corners
+# loaded the fast view takes the slow clock to output, and from signoff's own
+# extraction of that corner, since the flow's is the typical one. The constraints
+# lose their driving cells, which write_timing_model would count into every arc,
+# the clock's too, and their input delays, which it sets aside. It also sets the
+# derating factors aside, so part_model.tcl measures the setup and hold arcs again
+# under them and check_arcs.py puts them into the view as tables over the input
+# transition.
+PART_VIEWS_PARASITICS ?= $(BUILD)/part-eco/after/parasitics
+PART_VIEWS_TRANSITIONS ?= 0 0.05 0.1 0.2 0.4 0.8 1.5
+PART_VIEWS_OPENROAD ?= $(OPENROAD) -no_splash -threads 4 -exit
+PART_VIEWS_LOGS = $(PART_ECO_WORK)/logs/$(PLATFORM)/lmap_part/$(PART_ECO_VARIANT)
+PART_VIEWS_CELLS = $(FLOW_HOME)/platforms/$(PLATFORM)/lib/sg13g2_stdcell
+PART_VIEWS_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
+PART_VIEWS_CORNER_slow = slow_1p08V_125C
+PART_VIEWS_CORNER_typ = typ_1p20V_25C
+PART_VIEWS_CORNER_fast = fast_1p32V_m40C
+PART_VIEWS_SRAM_fast = fast_1p32V_m55C
+
 PART_ECO_ABSTRACT = $(PART_ECO_RESULTS)/lmap_part.lef \
   $(addprefix $(PART_ECO_RESULTS)/lmap_part_,fast.lib typ.lib slow.lib)
 
-$(PART_ECO_RESULTS)/6_final_views.sdc: $(PART_ECO_RESULTS)/6_final.odb
-	grep -v '^set_driving_cell' $(PART_ECO_RESULTS)/6_final.sdc > $@
-	ln -sf 6_final.odb $(PART_ECO_RESULTS)/6_final_views.odb
-	ln -sf 6_final.spef $(PART_ECO_RESULTS)/6_final_views.spef
+$(PART_VIEWS_PARASITICS)/slow_1p08V_125C.spef: $(PART_ECO_RESULTS)/6_final.odb
+	signoff run signoff/lmap_part.toml --only parasitics -j $(SIGNOFF_JOBS) --out $(dir $(PART_VIEWS_PARASITICS))
 
-$(PART_ECO_ABSTRACT) &: $(PART_ECO_RESULTS)/6_final_views.sdc
-	for corner in fast typ slow; do \
-	  $(PART_ECO_FLOW) do-generate_abstract ABSTRACT_SOURCE=6_final_views CORNERS=$$corner || exit 1; \
-	  cp $(PART_ECO_WORK)/logs/$(PLATFORM)/lmap_part/$(PART_ECO_VARIANT)/generate_abstract.log \
-	    $(PART_ECO_WORK)/logs/$(PLATFORM)/lmap_part/$(PART_ECO_VARIANT)/generate_abstract_$$corner.log; \
-	done
+$(PART_ECO_RESULTS)/6_final_model.sdc: $(PART_ECO_RESULTS)/6_final.odb
+	grep -v '^set_driving_cell\|^set_input_delay' $(PART_ECO_RESULTS)/6_final.sdc > $@
+
+define part_view
+$(PART_ECO_RESULTS)/lmap_part_$(1).lib: $(PART_VIEWS_PARASITICS)/slow_1p08V_125C.spef $(PART_ECO_RESULTS)/6_final_model.sdc \
+  flow/views/part_model.tcl flow/views/check_arcs.py
+	VIEWS_LIBS="$(PART_VIEWS_CELLS)_$(PART_VIEWS_CORNER_$(1)).lib \
+	  $(PART_VIEWS_SRAM)_$(or $(PART_VIEWS_SRAM_$(1)),$(PART_VIEWS_CORNER_$(1))).lib" \
+	  VIEWS_ODB=$(PART_ECO_RESULTS)/6_final.odb VIEWS_SPEF=$(PART_VIEWS_PARASITICS)/$(PART_VIEWS_CORNER_$(1)).spef \
+	  VIEWS_SDC=$(PART_ECO_RESULTS)/6_final_model.sdc VIEWS_TRANSITIONS="$(PART_VIEWS_TRANSITIONS)" \
+	  VIEWS_RAW_LIB=$(PART_ECO_RESULTS)/lmap_part_$(1).model.lib VIEWS_ARCS=$(PART_ECO_RESULTS)/lmap_part_$(1).arcs.tsv \
+	  $(if $(filter slow,$(1)),VIEWS_LEF=$(PART_ECO_RESULTS)/lmap_part.lef) \
+	  $(PART_VIEWS_OPENROAD) flow/views/part_model.tcl > $(PART_VIEWS_LOGS)/views_$(1).log 2>&1 || \
+	  { tail -20 $(PART_VIEWS_LOGS)/views_$(1).log; exit 1; }
+	python3 flow/views/check_arcs.py --model $(PART_ECO_RESULTS)/lmap_part_$(1).model.lib \
+	  --arcs $(PART_ECO_RESULTS)/lmap_part_$(1).arcs.tsv --out $$@
+endef
+
+$(foreach corner,slow typ fast,$(eval $(call part_view,$(corner))))
+
+$(PART_ECO_RESULTS)/lmap_part.lef: $(PART_ECO_RESULTS)/lmap_part_slow.lib
 
 .PHONY: part-eco-abstract
 part-eco-abstract: $(PART_ECO_ABSTRACT)

@@ -12,16 +12,6 @@ set ::clock_tree_built 1
 log_cmd read_sdc $::env(LMAP_SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# The partitions' timing views put rst_n's recovery at their flops about 0.43 ns
-# nearer than flat timing finds it (u_part1 missed by 0.14 ns flat with 0.29 ns
-# to spare on its view), so the ECO holds the reset path from the top's last reset
-# register to each partition pin to 3.10 ns. The bound counts the view's setup
-# time at rst_n too (2.09 ns at the slow corner).
-set reset_register [get_cells -quiet {u_reset_control.core_top_n*}]
-if {[llength $reset_register] != 1} {
-  error "expected one core_top_n register, found [llength $reset_register]"
-}
-set_max_delay [expr {3.10 + 2.09}] -ignore_clock_latency -from $reset_register -to [get_pins u_part*/rst_n]
 source $::env(PLATFORM_DIR)/setRC.tcl
 est::set_parasitics_src placement
 set block [ord::get_db_block]
