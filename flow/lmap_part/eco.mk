@@ -39,8 +39,8 @@ part-eco: $(PART_ECO_RESULTS)/6_final.odb $(PART_ECO_RESULTS)/6_final.gds
 # loaded the fast view takes the slow clock to output, and from signoff's own
 # extraction of that corner, since the flow's is the typical one. The constraints
 # lose their driving cells, which write_timing_model would count into every arc,
-# the clock's too, and their input delays, which it sets aside. It also sets the
-# derating factors aside, so part_model.tcl measures the setup and hold arcs again
+# the clock's too, and their input delays and pin loads, which it sets aside and
+# does not fully restore. It also sets the derating factors aside, so part_model.tcl measures the setup and hold arcs again
 # under them and check_arcs.py puts them into the view as tables over the input
 # transition.
 PART_VIEWS_PARASITICS ?= $(BUILD)/part-eco/after/parasitics
@@ -60,8 +60,8 @@ PART_ECO_ABSTRACT = $(PART_ECO_RESULTS)/lmap_part.lef \
 $(PART_VIEWS_PARASITICS)/slow_1p08V_125C.spef: $(PART_ECO_RESULTS)/6_final.odb
 	signoff run signoff/lmap_part.toml --only parasitics -j $(SIGNOFF_JOBS) --out $(dir $(PART_VIEWS_PARASITICS))
 
-$(PART_ECO_RESULTS)/6_final_model.sdc: $(PART_ECO_RESULTS)/6_final.odb
-	grep -v '^set_driving_cell\|^set_input_delay' $(PART_ECO_RESULTS)/6_final.sdc > $@
+$(PART_ECO_RESULTS)/6_final_model.sdc: $(PART_ECO_RESULTS)/6_final.odb flow/lmap_part/eco.mk
+	grep -v '^set_driving_cell\|^set_input_delay\|^set_load' $(PART_ECO_RESULTS)/6_final.sdc > $@
 
 define part_view
 $(PART_ECO_RESULTS)/lmap_part_$(1).lib: $(PART_VIEWS_PARASITICS)/slow_1p08V_125C.spef $(PART_ECO_RESULTS)/6_final_model.sdc \
