@@ -770,12 +770,16 @@ constraints therefore give each side half the period.
 
 For hold, the top's side of a partition pin can be clocked up to the skew
 limit of 0.8 ns before the partition's flop on an input, or after it on an
-output, so each partition pin has a minimum delay of -0.8 ns, with one
-exception. ``bist_pass_out`` drives the next partition's ``bist_pass_in``
+output, so each partition pin has a minimum delay of -0.8 ns, with two
+exceptions. ``bist_pass_out`` drives the next partition's ``bist_pass_in``
 with no register between, and its own -0.8 ns output budget already holds
 the data for that skew, so ``bist_pass_in`` has a minimum input delay of 0.
 For setup the two pins share one period less the uncertainty, plus the wire
-and the skew, 4.7 ns each.
+and the skew, 4.7 ns each. ``rst_n`` comes only from the top's core reset
+register through the top's reset tree, which brings it about 0.8 ns after
+the partitions' mean ``clk`` arrival at the fast corner, so its removal
+budget is a minimum input delay of 0, the top's side at the mean arrival.
+Its recovery budget is the ordinary 3.0 ns.
 
 SRAM read path
 ~~~~~~~~~~~~~~

@@ -104,7 +104,7 @@ load_ff = 20
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.4, 3.0]
+input_ns = [0.0, 3.0]
 output_ns = [-0.8, 3.0]
 driver = "sg13g2_buf_4"
 load_ff = 20

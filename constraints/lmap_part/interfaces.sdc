@@ -34,11 +34,11 @@ set outside_min -0.8
 set pass_min 0.0
 
 # rst_n comes only from the top's core reset register through the top's reset tree,
-# whose clock-to-output and ten buffer stages put it about 0.8 ns after the
-# partitions' mean clk arrival at the fast corner. Its removal budget is 0.4 ns, so
-# the flow's hold repair puts no delay cells on the reset branches, which would
-# only lengthen recovery.
-set reset_min 0.4
+# which brings it about 0.8 ns after the partitions' mean clk arrival at the fast
+# corner. Its removal budget is therefore the top's side at the mean arrival, not
+# 0.8 ns ahead of it, so the flow's hold repair puts no delay cells on the reset
+# branches, which would only lengthen recovery.
+set reset_min 0.0
 
 # clk
 set inputs [get_ports {
