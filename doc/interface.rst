@@ -1242,10 +1242,29 @@ with ``scan_enable`` low, entered with the lanes parked. The clock gates are
 open there, so every word of the master copy takes the AXI write data in
 every ``aclk`` cycle, and every counter loads in every cycle. The run
 therefore gives every channel the same setting (E3), so that each write
-leaves the master copy as written, writes the settings again after each
-round of pulses, and does not read the counters. It checks the ``trib_out``
-and ``sdh_out`` rules at the top's pins. The event outputs reach no pin of
-the top, so no bench run checks their rule.
+leaves the master copy as written, and writes the settings again after each
+round of pulses. It checks the ``trib_out`` and ``sdh_out`` rules at the
+top's pins. A counter in ``test_mode`` holds only what its port wrote back
+in the cycle before, which is 1 unless the port's write-back stage holds an
+increment, so it keeps no count and the run does not read the counters.
+
+The event outputs reach no pin of the top, so the bench judges their rule
+through the justification counters, which take every event of kind 1. After
+each core reset of ``+test=reset_core`` and ``+test=reset_all``, the
+power-on reset included, it reads all 96 counters and compares each with
+the model's count since the reset. No channel has started again by then.
+Where ``aresetn`` was asserted as well, every channel is disabled. After
+``rst_n`` alone the reads end by 1,520 cycles after the release, and a
+channel has no opportunity within about 2,000 cycles of it, because it must
+first fill its store to the threshold and then reach the S byte of a row 1.
+The model's count is therefore 0, and an event of kind 1 in the first
+cycles after the reset leaves a count of 1. No pin shows the rule in these
+cases:
+
+* an event of kind 0, or with a channel of 12 to 15, since no counter takes
+  it
+* the events after a pulse in ``test_mode``, since the counters keep no
+  count there
 
 Resets between clock domains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1068,8 +1068,9 @@ in Verilator.
    * - ``+test=e3``
      - E3 channels, then the same traffic in ``test_mode`` with
        ``scan_enable`` low, entered with the lanes parked: ``rst_n`` pulses
-       of 1 to 2 ns between two ``clk`` edges, and the reset response of
-       `Interface <interface.rst>`__, section "Leaving reset", after each
+       of 1 to 2 ns between two ``clk`` edges, and the ``trib_out`` and
+       ``sdh_out`` reset response of `Interface <interface.rst>`__, section
+       "Leaving reset", after each
    * - ``+test=e4``
      - E4 channels
    * - ``+test=mixed``
@@ -1083,9 +1084,12 @@ in Verilator.
    * - ``+test=reset_core``, ``+test=reset_axi``, ``+test=reset_tap``
      - each reset alone in mid-traffic, at its minimum length, in each cycle
        of a transfer between clocks, and an access in the first cycle after
-       it ends
+       it ends. After each core reset ``+test=reset_core`` reads all 96
+       counters against the model, for the event rule of
+       `Interface <interface.rst>`__, section "Leaving reset"
    * - ``+test=reset_all``
-     - the resets together from a random start state
+     - the resets together from a random start state, and the counters
+       after each core reset as in ``+test=reset_core``
    * - ``+test=mbist``
      - a memory BIST run through the TAP over all eight macros and the
        result after a core reset. Failing macros are simulated by ``make

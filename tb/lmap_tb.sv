@@ -842,21 +842,24 @@ module lmap_tb;
     end
   endfunction
 
-  // after a channel is stopped in mid-row, its last opportunity may or may not have been counted
-  task automatic check_counters(input int slack = 0);
+  // After a channel is stopped in mid-row, its last opportunity may or may not have been counted.
+  // Read just after rst_n, the counts must all be the model's 0: no channel has started again, since its
+  // first opportunity needs a full store and a row 1, about 2,000 cycles after the release at the
+  // earliest. An event of kind 1 in the first cycles after the reset then leaves a count of 1.
+  task automatic check_counters(input int slack = 0, input string when = "");
     logic [31:0] data;
     int expected;
     for (int c = 0; c < registers; c++) begin
       reg_read(12'(12'h100 + 4 * c), data);
       expected = tx_stuff(c / 12, c % 12) - map_base[c];
       if (int'(data) > expected || int'(data) < expected - slack)
-        fail($sformatf("MAP_JUSTIFICATION[%0d] is %0d, %0d opportunities carried stuff", c, data, expected));
+        fail($sformatf("MAP_JUSTIFICATION[%0d] is %0d%s, %0d opportunities carried stuff", c, data, when, expected));
       map_base[c] += expected - int'(data);
       reg_read(12'(12'h200 + 4 * c), data);
       expected = rx_stuff(c / 12, c % 12) - demap_base[c];
       if (int'(data) > expected || int'(data) < expected - slack)
-        fail($sformatf("DEMAP_JUSTIFICATION[%0d] is %0d, %0d received opportunities carried stuff", c, data,
-                       expected));
+        fail($sformatf("DEMAP_JUSTIFICATION[%0d] is %0d%s, %0d received opportunities carried stuff", c, data,
+                       when, expected));
       demap_base[c] += expected - int'(data);
     end
   endtask
@@ -1040,8 +1043,8 @@ module lmap_tb;
     released = cycle;
     lane_watch(1'b1);
     core_quiet_to = released + 3;
+    counter_base();
     if (restart_traffic) begin
-      counter_base();
       for (int k = 0; k < parts; k++) begin
         lane_restart[k] = '1;
         realign[k] = '1;
@@ -1896,10 +1899,14 @@ module lmap_tb;
     u_tap.step(1'b0, 1'b0);
   endtask
 
-  // a run either completes and passes or never starts
-  task automatic bist_outcome(input string what, output bit ran);
+  // a run either completes and passes or never starts; the counters can be read while it would run
+  task automatic bist_outcome(input string what, output bit ran, input bit counters = 1'b0);
     logic [31:0] data;
-    clk_edge(3800);
+    longint from;
+    from = cycle;
+    if (counters)
+      check_counters(0, {" after ", what});
+    wait_cycle(from + 3800);
     reg_read(mbist_status, data);
     ran = data[0];
     if (data[0] && data !== 32'h3)
@@ -1936,6 +1943,7 @@ module lmap_tb;
   task automatic test_reset_core();
     logic [31:0] data;
     logic [1:0] response;
+    check_counters(0, " after power-on");
     mixed_rates();
     set_ppm(20);
     configure();
@@ -1963,6 +1971,7 @@ module lmap_tb;
     wait_idle();
     check_config("CHANNEL_CONFIG after rst_n");
     reg_expect(mbist_status, 32'd0, "MBIST_STATUS after rst_n");
+    check_counters(0, " after rst_n in traffic");
     wait_aligned(16, 5 * frame_cycles);
 
     // accesses while rst_n is held: counters read 0, a setting written then is applied by the rewrite
@@ -1983,6 +1992,7 @@ module lmap_tb;
     plan_channels();
     wait_idle();
     check_config("CHANNEL_CONFIG after a write during rst_n");
+    check_counters(0, " after a long rst_n");
     wait_aligned(16, 5 * frame_cycles);
 
     // rst_n in each cycle of a setting's way from aclk to the shadows
@@ -2001,6 +2011,7 @@ module lmap_tb;
         fail($sformatf("write cut by rst_n at offset %0d answered %b", offset, response));
       reg_expect(12'h01c, {29'd0, config_word[7]}, "CHANNEL_CONFIG[7] after rst_n in its transfer");
       wait_idle();
+      check_counters(0, $sformatf(" after rst_n at offset %0d of a setting", offset));
     end
 
     // and in each cycle of a counter read and a clear
@@ -2016,6 +2027,7 @@ module lmap_tb;
       join
       if (response !== 2'b00 || data !== 32'd0)
         fail($sformatf("counter read cut by rst_n at offset %0d: %0d, response %b", offset, data, response));
+      check_counters(0, $sformatf(" after rst_n at offset %0d of a read", offset));
       fork
         u_axi.write(12'h104, 32'd0, 4'hf, offset % 3, response);
         begin
@@ -2026,6 +2038,7 @@ module lmap_tb;
       join
       if (response !== 2'b00)
         fail($sformatf("clear cut by rst_n at offset %0d answered %b", offset, response));
+      check_counters(0, $sformatf(" after rst_n at offset %0d of a clear", offset));
     end
     plan_channels();
     wait_idle();
@@ -2213,6 +2226,7 @@ module lmap_tb;
     logic [9:0] value;
     bit ran;
     string runs;
+    check_counters(0, " after power-on");
 
     // a random start state
     for (int g = 0; g < 16; g++) begin
@@ -2258,10 +2272,7 @@ module lmap_tb;
     u_tap.logic_reset();
     wait_idle();
     expect_defaults();
-    for (int c = 0; c < registers; c++) begin
-      reg_expect(12'(12'h100 + 4 * c), 32'd0, "MAP_JUSTIFICATION after all resets");
-      reg_expect(12'(12'h200 + 4 * c), 32'd0, "DEMAP_JUSTIFICATION after all resets");
-    end
+    check_counters(0, " after all resets");
     reg_expect(mbist_status, 32'd0, "MBIST_STATUS after all resets");
     tap_status(value);
     if (value !== 10'd0)
@@ -2272,7 +2283,7 @@ module lmap_tb;
     // rst_n in each cycle of the start handshake
     for (int offset = 0; offset < 36; offset++) begin
       start_with_reset(0, offset);
-      bist_outcome($sformatf("rst_n %0d cycles after Update-DR", offset), ran);
+      bist_outcome($sformatf("rst_n %0d cycles after Update-DR", offset), ran, 1'b1);
       runs = {runs, ran ? "r" : "."};
     end
     $display("bench: runs after rst_n 0 to 35 cycles from the Update-DR edge: %s", runs);
@@ -2293,6 +2304,7 @@ module lmap_tb;
       join
       wait_idle();
       reg_expect(12'(4 * offset), 32'd0, "CHANNEL_CONFIG after all resets in its write");
+      check_counters(0, $sformatf(" after all resets at offset %0d of a setting", offset));
     end
     expect_silence(frame_cycles / 4);
 
