@@ -214,6 +214,108 @@ present bench (``+test=e3``, one mutant at a time):
    * - 18, 24, 28
      - pass
 
+Event outputs after reset
+-------------------------
+
+The rule for ``evt_map_*`` and ``evt_demap_*`` in ``doc/interface.rst``,
+section "Leaving reset", reaches the top's pins only through the
+justification counters, which take every event of kind 1.
+``check_counters`` compares each ``MAP_JUSTIFICATION`` and
+``DEMAP_JUSTIFICATION`` with the lanes' count of opportunities that carried
+stuff since ``counter_base``. Each run called it only at its end, and every
+``rst_n`` clears the counters, so at most the last core reset of a run was
+judged, besides the reads of 0 after the first combined reset of
+``+test=reset_all``.
+
+``+test=reset_core`` and ``+test=reset_all`` now call ``check_counters``
+after every core reset, the power-on reset included (33 and 46 times), and
+the message names the reset. ``core_reset`` takes the model's base at every
+release, also where it does not restart the traffic. No channel has started
+again when the reads are made, so the model's count is 0 and an event of
+kind 1 in the first cycles leaves a count of 1. In these runs the reads end
+by 1,520 cycles after a release of ``rst_n`` alone, and the first
+opportunity that the lanes counted after any release came 4,025 cycles
+after it. The 36 resets of the start handshake in ``+test=reset_all`` are
+read during the 3,800 cycles that ``bist_outcome`` already waits.
+
+.. list-table:: Cycles of the changed runs (seed 1)
+   :header-rows: 1
+
+   * - run
+     - before
+     - after
+   * - ``test=reset_core``
+     - 84,843
+     - 102,429
+   * - ``test=reset_all``
+     - 203,633
+     - 204,593
+
+The other ten runs keep their cycle counts. The machine was shared (load
+5 to 10), and two back-to-back runs of ``signoff run signoff/lmap_top.toml
+--only lock,design,bench -j 4`` gave an RTL simulation time of 31.07 s
+before and 30.57 s after, so the change is inside the spread between runs.
+At its own rate the 17,586 added cycles of ``test=reset_core`` are about
+0.4 s.
+
+Two faults were planted in scratch copies of ``rtl/``, outside the
+repository. Each fires once, on channel 0 of every partition that has sent
+or received an opportunity before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - planted in
+     - change
+     - ``test=reset_core`` before
+     - ``test=reset_core`` after
+   * - ``lmap_mapper``
+     - a flop set by ``rst_n`` and cleared at the first edge, ANDed with an
+       unreset flag set by ``align_event`` and an unreset done flag, ORed
+       into ``evt_map_valid`` and ``evt_map_kind`` (first release after
+       traffic)
+     - passes
+     - fails
+   * - ``lmap_demapper``
+     - the same on ``evt_demap_valid`` and ``evt_demap_kind``, with an
+       unreset count of releases, at the fifth release after traffic
+     - passes
+     - fails
+
+::
+
+    bench: MAP_JUSTIFICATION[0] is 1 after rst_n in traffic, 0 opportunities carried stuff
+    bench: DEMAP_JUSTIFICATION[0] is 1 after rst_n at offset 2 of a setting, 0 received opportunities carried stuff
+
+Partitions 2 and 3 gave the same lines for counters 24 and 36. With the
+mapper fault ``test=reset_all`` failed before and after, since its first
+combined reset is the first after traffic, and ``test=e3`` passed, since
+the fault fires at the first pulse in ``test_mode``.
+
+In ``test_mode`` the counters keep no count. A scratch bench read
+``MAP_JUSTIFICATION[0]`` to ``[3]`` 200 times three frames into the last
+round of pulses, when the lanes had counted 8 or 9 stuff opportunities on
+every channel, and every read gave 1. The pulses of ``+test=e3`` therefore
+stay unchecked for the events, and so do events of kind 0 and events with a
+channel of 12 to 15 after any reset. In the eight clears cut by ``rst_n``
+in ``+test=reset_core``, the clear of ``MAP_JUSTIFICATION[1]`` can reach the
+counter after the release when its address follows its data, and it would
+then hide an event of that counter after that reset.
+
+``signoff run signoff/lmap_part.toml --only
+lock,design,bench,coverage,mutants -j 4`` with this bench (0973fd0) drew
+the set of the second pass and caught 27 of 30 (control 16 of 20), with the
+survivors of the signoff of record (18, 24 and 29, and 91, 94, 99 and 104
+in control)::
+
+    PASS  mutants      2 of 2 items passed, 845 s
+    all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent, 1 set aside)
+    control: 80 % (at least 70), 16 of 20 caught (1 others proved equivalent)
+
+The top's run of the same groups caught 28 of 30 (control 19 of 20), as
+before. The survivors are those of the earlier runs of these draws, so the
+new reads caught no mutant that was not caught already.
+
 Results
 -------
 
@@ -265,6 +367,11 @@ Results
      - 25 of 30
      - 16 of 20
      - 667 s
+   * - function groups, 4 threads, counters after every core reset
+     - 0973fd0
+     - 27 of 30
+     - 16 of 20
+     - 845 s
 
 "Function groups" is ``--only lock,design,bench,coverage,mutants``, as in
 CI. The two runs of ``--only mutants`` drew another set: 31 (a constant of

@@ -399,7 +399,7 @@ Records of the runs that decided something:
 - ``top_grid.rst``: the top's power grid fed from its taps, and the global routes it took.
 - ``signoff_second_pass.rst``: the second signoff runs, the top's rebuilt layout and its two-round ECO, and the own checks.
 - ``mbist_coupling.rst``: the neighbouring-word coupling fault and the two-cycle march.
-- ``part_mutants.rst``: the partition's mutant survivors, the attempts on them, and the proofs of the two frame-slot survivors.
+- ``part_mutants.rst``: the partition's mutant survivors, the attempts on them, the proofs of the two frame-slot survivors, and the event rule after reset judged through the counters.
 - ``top_clock_tree.rst``: the top's planned clock trunk and reset trees, and the late port registers.
 - ``signoff_third_pass.rst``: both levels rebuilt with the last RTL changes, their signoff runs and the own checks.
 - ``signoff_fourth_pass.rst``: the clean-checkout ``make signoff`` of release 1.0, the distributor's mux, the clock tree across levels and flat timing.
