@@ -44,10 +44,15 @@ CHECKS_DENSITY_LEVELS ?= part top
 
 # libraries by corner; the SRAM's fast view is characterised at -55 C
 CHECKS_SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
-CHECKS_LIBS_slow ?= $(CHECKS_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(CHECKS_KIT)/sg13g2_sram/lib/$(CHECKS_SRAM)_slow_1p08V_125C.lib
-CHECKS_LIBS_fast ?= $(CHECKS_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $(CHECKS_KIT)/sg13g2_sram/lib/$(CHECKS_SRAM)_fast_1p32V_m55C.lib
+CHECKS_CELLS_slow ?= $(CHECKS_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CHECKS_CELLS_fast ?= $(CHECKS_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+CHECKS_LIBS_slow ?= $(CHECKS_CELLS_slow) $(CHECKS_KIT)/sg13g2_sram/lib/$(CHECKS_SRAM)_slow_1p08V_125C.lib
+CHECKS_LIBS_fast ?= $(CHECKS_CELLS_fast) $(CHECKS_KIT)/sg13g2_sram/lib/$(CHECKS_SRAM)_fast_1p32V_m55C.lib
+
+# the partition's timing views, one a corner
+CHECKS_PART_VIEWS ?= $(CHECKS_PART_RESULTS)
+CHECKS_PART_LIB_slow ?= $(CHECKS_PART_VIEWS)/lmap_part_slow.lib
+CHECKS_PART_LIB_fast ?= $(CHECKS_PART_VIEWS)/lmap_part_fast.lib
 CHECKS_TECH_LEF ?= $(CHECKS_PLATFORM)/lef/sg13g2_tech.lef
 
 # simulation models
@@ -66,7 +71,7 @@ checks_run = $(1) > $(2) 2>&1; status=$$?; grep -v "sorry: ifnone" $(2) | tail -
   if [ $$status -ne 0 ] || ! grep -q "^$(3): PASS" $(2); then \
     grep -q "^$(3): FAIL" $(2) || echo "$(3): FAIL no PASS line (exit $$status), see $(2)"; exit 1; fi
 
-.PHONY: check-channels check-clock check-flat-timing check-current-density \
+.PHONY: check-channels check-clock check-flat-timing checks-always check-current-density \
   sim-four-state sim-four-state-netlist sim-scan-shift sim-mbist sim-mbist-netlist sim-mbist-sdf
 
 # written netlists
@@ -99,23 +104,63 @@ endef
 
 define checks_session
 $(CHECKS_BUILD)/flat/$(1)_$(2).txt: $(CHECKS_BUILD)/flat/$(2).spef $$(CHECKS_PART_NETLIST) $$(CHECKS_TOP_NETLIST) \
-  $$(wildcard constraints/lmap_top/*.sdc constraints/*.sdc) checks/flat_timing.tcl
+  $$(wildcard constraints/lmap_top/*.sdc constraints/*.sdc) checks/flat_timing.tcl checks/pin_timing.tcl
 	@$$(call checks_need,$$(CHECKS_PART_NETLIST),check-flat-timing)
 	@$$(call checks_need,$$(CHECKS_TOP_NETLIST),check-flat-timing)
 	CHECKS_MODE=$(1) CHECKS_CORNER=$(2) CHECKS_LIBS="$$(CHECKS_LIBS_$(2))" \
 	  CHECKS_PART_NETLIST=$$(CHECKS_PART_NETLIST) CHECKS_TOP_NETLIST=$$(CHECKS_TOP_NETLIST) \
 	  CHECKS_SPEF=$(CHECKS_BUILD)/flat/$(2).spef CHECKS_SDC=constraints/lmap_top/$(1).sdc CHECKS_REPORT=$$@ \
 	  CHECKS_CLOCK_REPORT=$(if $(filter func,$(1)),$(CHECKS_BUILD)/flat/$(1)_$(2).clock.tsv) \
+	  CHECKS_PIN_REPORT=$(CHECKS_BUILD)/flat/$(1)_$(2).pins.gz CHECKS_PARTITIONS="$$(CHECKS_PARTITIONS)" \
+	  CHECKS_SUPPLIES="$$(CHECKS_SUPPLIES)" \
 	  $$(CHECKS_STA) checks/flat_timing.tcl > $$@.log 2>&1 || { grep -v "^$$$$" $$@.log | tail -5; exit 1; }
+endef
+
+# the top on the partition's views, for the comparison with flat timing pin by pin;
+# the list of a corner's files changes when the variables name others, so that
+# the sessions run again on them
+define checks_view_files
+$(CHECKS_BUILD)/views/$(1).files: checks-always
+	@mkdir -p $$(dir $$@)
+	@echo "$$(CHECKS_CELLS_$(1)) $$(CHECKS_PART_LIB_$(1)) $$(CHECKS_TOP_NETLIST) $$(CHECKS_TOP_SPEF_$(1))" | cmp -s - $$@ || \
+	  echo "$$(CHECKS_CELLS_$(1)) $$(CHECKS_PART_LIB_$(1)) $$(CHECKS_TOP_NETLIST) $$(CHECKS_TOP_SPEF_$(1))" > $$@
+endef
+
+define checks_view_session
+$(CHECKS_BUILD)/views/$(1)_$(2).pins.gz: $(CHECKS_BUILD)/views/$(2).files $$(CHECKS_TOP_NETLIST) \
+  $$(wildcard $$(CHECKS_TOP_SPEF_$(2)) $$(CHECKS_PART_LIB_$(2)) $$(CHECKS_CELLS_$(2))) \
+  $$(wildcard constraints/lmap_top/*.sdc constraints/*.sdc) checks/view_timing.tcl checks/pin_timing.tcl
+	@$$(call checks_need,$$(CHECKS_TOP_NETLIST),check-flat-timing)
+	@$$(call checks_need,$$(CHECKS_TOP_SPEF_$(2)),check-flat-timing)
+	@$$(call checks_need,$$(CHECKS_PART_LIB_$(2)),check-flat-timing)
+	mkdir -p $$(dir $$@)
+	CHECKS_MODE=$(1) CHECKS_CORNER=$(2) CHECKS_LIBS="$$(CHECKS_CELLS_$(2))" CHECKS_VIEW_LIB=$$(CHECKS_PART_LIB_$(2)) \
+	  CHECKS_TOP_NETLIST=$$(CHECKS_TOP_NETLIST) CHECKS_SPEF=$$(CHECKS_TOP_SPEF_$(2)) CHECKS_SDC=constraints/lmap_top/$(1).sdc \
+	  CHECKS_PARTITIONS="$$(CHECKS_PARTITIONS)" CHECKS_SUPPLIES="$$(CHECKS_SUPPLIES)" CHECKS_PIN_REPORT=$$@ \
+	  $$(CHECKS_STA) checks/view_timing.tcl > $$@.log 2>&1 || { grep -v "^$$$$" $$@.log | tail -5; exit 1; }
 endef
 
 $(foreach corner,$(CHECKS_CORNERS),$(eval $(call checks_corner,$(corner))))
 $(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),$(eval $(call checks_session,$(mode),$(corner)))))
+$(foreach corner,$(CHECKS_CORNERS),$(eval $(call checks_view_files,$(corner))))
+$(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),$(eval $(call checks_view_session,$(mode),$(corner)))))
 
 CHECKS_SESSIONS = $(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),$(CHECKS_BUILD)/flat/$(mode)_$(corner).txt))
+CHECKS_VIEW_SESSIONS = $(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),$(CHECKS_BUILD)/views/$(mode)_$(corner).pins.gz))
 
-check-flat-timing: $(CHECKS_SESSIONS)
-	@$(CHECKS_PYTHON) checks/flat_timing.py $(CHECKS_SESSIONS)
+# a view may be at most this much more optimistic than flat timing at any pin (ns);
+# differences beyond the listing bound go to the breakdown table
+CHECKS_VIEW_TOLERANCE ?= 0.010
+CHECKS_VIEW_LISTING ?= 0.004
+
+check-flat-timing: $(CHECKS_SESSIONS) $(CHECKS_VIEW_SESSIONS)
+	@status=0; $(CHECKS_PYTHON) checks/flat_timing.py $(CHECKS_SESSIONS) || status=1; \
+	$(CHECKS_PYTHON) checks/flat_views.py --tolerance $(CHECKS_VIEW_TOLERANCE) --listing $(CHECKS_VIEW_LISTING) \
+	  --partitions $(CHECKS_PARTITIONS) \
+	  --table $(CHECKS_BUILD)/views/pins.tsv --breakdown $(CHECKS_BUILD)/views/optimistic.tsv \
+	  $(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),--session $(mode) $(corner) \
+	    $(CHECKS_BUILD)/flat/$(mode)_$(corner).pins.gz $(CHECKS_BUILD)/views/$(mode)_$(corner).pins.gz)) || status=1; \
+	exit $$status
 
 # insertion delay and skew of clk across both levels, from the functional sessions
 check-clock: $(CHECKS_BUILD)/flat/func_slow.txt $(CHECKS_BUILD)/flat/func_fast.txt
@@ -217,8 +262,6 @@ $(CHECKS_BUILD)/mbist/run_%.log: $(CHECKS_BUILD)/mbist/netlist.vvp
 # the same runs back-annotated: sdf of each level at each corner, written from
 # sign-off's parasitics one corner a session, and simulated with the kit's
 # timed models
-CHECKS_PART_LIB_slow ?= $(CHECKS_PART_RESULTS)/lmap_part_slow.lib
-CHECKS_PART_LIB_fast ?= $(CHECKS_PART_RESULTS)/lmap_part_fast.lib
 CHECKS_SDF_CORNERS ?= $(CHECKS_CORNERS)
 CHECKS_MBIST_SDF_RUNS ?= pass map1
 CHECKS_IVERILOG_TIMED ?= iverilog -g2012 -gspecify -ginterconnect

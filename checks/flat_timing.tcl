@@ -156,5 +156,19 @@ if {[info exists ::env(CHECKS_CLOCK_REPORT)] && $::env(CHECKS_CLOCK_REPORT) ne "
   file rename -force $::env(CHECKS_CLOCK_REPORT).tmp $::env(CHECKS_CLOCK_REPORT)
 }
 
+# worst paths through the partition pins, for the comparison with the views
+if {[info exists ::env(CHECKS_PIN_REPORT)] && $::env(CHECKS_PIN_REPORT) ne ""} {
+  foreach name {CHECKS_PARTITIONS CHECKS_SUPPLIES} {
+    if {![info exists ::env($name)]} {
+      fail "$name is not set"
+    }
+  }
+  source [file join [file dirname [info script]] pin_timing.tcl]
+  if {[catch {pin_timing_report $::env(CHECKS_PARTITIONS) $::env(CHECKS_PIN_REPORT).tmp $::env(CHECKS_SUPPLIES)} message]} {
+    fail "pin timing stopped: $message"
+  }
+  file rename -force $::env(CHECKS_PIN_REPORT).tmp $::env(CHECKS_PIN_REPORT)
+}
+
 file rename -force $::env(CHECKS_REPORT).tmp $::env(CHECKS_REPORT)
 exit 0
