@@ -156,7 +156,7 @@ CHECKS_VIEW_LISTING ?= 0.004
 check-flat-timing: $(CHECKS_SESSIONS) $(CHECKS_VIEW_SESSIONS)
 	@status=0; $(CHECKS_PYTHON) checks/flat_timing.py $(CHECKS_SESSIONS) || status=1; \
 	$(CHECKS_PYTHON) checks/flat_views.py --tolerance $(CHECKS_VIEW_TOLERANCE) --listing $(CHECKS_VIEW_LISTING) \
-	  --partitions $(CHECKS_PARTITIONS) \
+	  --partitions $(CHECKS_PARTITIONS) $(foreach corner,$(CHECKS_CORNERS),--view-lib $(corner) $(CHECKS_PART_LIB_$(corner))) \
 	  --table $(CHECKS_BUILD)/views/pins.tsv --breakdown $(CHECKS_BUILD)/views/optimistic.tsv \
 	  $(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),--session $(mode) $(corner) \
 	    $(CHECKS_BUILD)/flat/$(mode)_$(corner).pins.gz $(CHECKS_BUILD)/views/$(mode)_$(corner).pins.gz)) || status=1; \

@@ -1,6 +1,7 @@
 import argparse
 import gzip
 import json
+import re
 import statistics
 import sys
 
@@ -44,7 +45,13 @@ def worst_path(checks, name, instance, direction):
         index = found[0] if direction == "input" else found[1]
         if index < len(points):
             point = points[index]
+    source = path.get("source_clock_path") or []
+    target = path.get("target_clock_path") or []
     return {
+        "type": path.get("type", "-"),
+        "path_delay": nanoseconds(path.get("path_delay")),
+        "source_reference": (source[-1]["pin"], nanoseconds(source[-1]["arrival"])) if source else None,
+        "target_reference": (target[-1]["pin"], nanoseconds(target[-1]["arrival"])) if target else None,
         "start": path.get("startpoint", "-"),
         "end": path.get("endpoint", "-"),
         "arrival": nanoseconds(path["data_arrival_time"]),
@@ -128,6 +135,51 @@ def read_pins(path, label):
     return records
 
 
+# the largest clock latency inside the partition, from the view's clock tree path
+def view_latency(path):
+    try:
+        liberty = open(path).read()
+    except OSError as error:
+        fail("missing input %s (%s)" % (path, error))
+    match = re.search(r"timing_type\s*:\s*max_clock_tree_path\s*;(.*?)\}\s*\}", liberty, re.S)
+    values = re.findall(r'values\("([-0-9.eE+]+)"\)', match.group(1)) if match else []
+    if not values:
+        fail("%s has no max_clock_tree_path arc" % path)
+    return max(float(value) for value in values)
+
+
+# Differences that lie in the constraints rather than in the view. A bound set
+# with -ignore_clock_latency to a view pin takes the check arc, from which the
+# model has taken the partition's capture latency, so the view is credited with
+# that latency; the view's largest latency is taken off again. The port budgets
+# count from the register nearest the mean clock arrival, over the partitions'
+# registers too in flat timing, so the two analyses can start or end a port's
+# path at different reference registers; the view is moved to flat timing's.
+def adjustment(view_path, flat_path, name, side, latency):
+    if not view_path or not flat_path:
+        return 0.0, ""
+    sign = 1.0 if side == "max" else -1.0
+    total = 0.0
+    notes = []
+    if side == "max" and view_path["type"] == "path_delay" and view_path["end"] == name \
+            and view_path["path_delay"] is not None and view_path["margin"] is not None \
+            and abs(view_path["required"] - (view_path["path_delay"] - view_path["margin"])) \
+            < 5e-4 * abs(view_path["required"]) + 1e-3:
+        total -= latency
+        notes.append("bound without clock latency, view less its clock tree path %.4f" % latency)
+    for key, start in (("source_reference", True), ("target_reference", False)):
+        point = view_path["start"] if start else view_path["end"]
+        if "/" in point or point != (flat_path["start"] if start else flat_path["end"]):
+            continue
+        view_reference, flat_reference = view_path[key], flat_path[key]
+        if not view_reference or not flat_reference or view_reference[0] == flat_reference[0]:
+            continue
+        shift = view_reference[1] - flat_reference[1]
+        total += sign * shift if start else -sign * shift
+        notes.append("%s reference %.4f later in the view" % ("launch" if start else "capture", shift))
+    return total, "; ".join(notes)
+
+
 def text(value, digits=4):
     return "-" if value is None else "%.*f" % (digits, value)
 
@@ -141,10 +193,14 @@ def main():
     parser.add_argument("--partitions", nargs="+", required=True)
     parser.add_argument("--table", required=True)
     parser.add_argument("--breakdown", required=True)
+    parser.add_argument("--view-lib", nargs=2, action="append", metavar=("CORNER", "LIBERTY"), required=True)
     arguments = parser.parse_args()
 
+    latencies = {corner: view_latency(path) for corner, path in arguments.view_lib}
     rows = []
     for mode, corner, flat_path, view_path in arguments.session:
+        if corner not in latencies:
+            fail("no view Liberty for corner %s" % corner)
         label = "%s %s" % (mode, corner)
         flat = read_pins(flat_path, "flat " + label)
         view = read_pins(view_path, "view " + label)
@@ -200,7 +256,9 @@ def main():
                 elif row["flat"] is None:
                     row["status"], row["note"] = "failed", "timed in the view only"
                 else:
-                    row["difference"] = row["view"] - row["flat"]
+                    shift, row["note"] = adjustment(view_record["path"], flat_record["path"], name, side,
+                                                    latencies[corner])
+                    row["difference"] = row["view"] + shift - row["flat"]
                     row["status"] = "optimistic" if row["difference"] > arguments.tolerance else "ok"
             rows.append(row)
 
@@ -234,6 +292,7 @@ def main():
     print("partition views against flat timing, view minus flat slack (ns), tolerance %.3f" % arguments.tolerance)
     print("%-4s %-5s %-8s %-28s %-8s %9s %9s %9s" % ("kind", "corner", "mode", "pin", "instance", "view", "flat",
                                                       "diff"))
+    print("(diff is view minus flat after the constraint adjustments noted in %s)" % arguments.table)
     for kind in SIDES:
         for corner in corners:
             for mode in modes:
