@@ -64,9 +64,14 @@ Sizes quoted in the fixes are those of the
        to the top's logic and to each partition's ``rst_n`` pin, and all
        leave reset in one cycle. A channel stays disabled until its shadow
        entry has been written.
-     - ``+test=reset_core``, ``signoff slack`` (recovery and removal at the
-       partition pins and at every register, on the reset trees that the
-       top's flow builds at placement, ``runs/top_clock_tree.rst``)
+     - ``+test=reset_core`` and ``+test=reset_all`` (all 96 justification
+       counters read against the reference model after every core reset, so
+       an event at the release shows as a count), ``signoff slack``
+       (recovery and removal at the partition pins and at every register, on
+       the reset trees that the top's flow builds at placement,
+       ``runs/top_clock_tree.rst``), ``make check-flat-timing`` (the
+       partition's views against flat timing at every partition pin,
+       ``rst_n``'s recovery and removal among them)
    * - DR-5
      - Case analysis held the MBIST controls ("idle" in ``func``, "BIST
        selected" in ``mbist``), which are registers that change while

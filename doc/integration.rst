@@ -553,9 +553,9 @@ parasitics are those runs' own extraction.
    * - Liberty
      - ``views``
      - ``NAME_slow.lib``, ``NAME_typ.lib``, ``NAME_fast.lib``
-     - for the partition, the models of ``make part-eco-abstract``; for the
-       top, ``write_timing_model`` in one session a corner, on sign-off's
-       extraction of that corner with clocks propagated
+     - for the partition, the models of ``make part-eco-abstract`` (below);
+       for the top, ``write_timing_model`` in one session a corner, on
+       sign-off's extraction of that corner with clocks propagated
    * - Verilog
      - ``views``
      - ``NAME.v``, ``NAME.pg.v``
@@ -588,6 +588,85 @@ the clock port to every arc. A chip that drives the ports applies its own.
 The reference registers of the port budgets in the SDC are those nearest the
 mean clock arrival at all three corners together, so they can differ from
 the register that a single-corner session picks.
+
+Partition timing views
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top is built and signed off on the partition's Liberty views, so their
+arcs must carry the partition as built. ``make part-eco-abstract`` writes
+each corner in an OpenROAD session of its own (``flow/views/part_model.tcl``)
+from sign-off's extraction of that corner of the ECO database, which
+``signoff run signoff/lmap_part.toml --only parasitics`` writes into
+``build/part-eco/after``. The constraints are the flow's final ones without
+driving cells, input delays and pin loads.
+
+``write_timing_model`` gives the pins, the clock-to-output arcs and the
+clock tree paths. It sets the constraints' derating factors aside and takes
+every input at a transition of zero, so its setup and hold arcs leave out
+the 5% of on-chip variation on the partition's own data paths and capture
+clock. The top derates the clock-to-output arcs itself, as cell delays, but
+not the check arcs. The session therefore measures every setup and hold arc
+again from an ideal ``clk`` edge, under the constraints' variation, at input
+transitions of 0, 0.05, 0.1, 0.2, 0.4, 0.8 and 1.5 ns. Each arc is the worst
+over the input's paths of the data arrival less the capture clock's latency
+plus the check for setup, and the reverse for hold, as the model defines
+it. ``flow/views/check_arcs.py`` writes them into the view as tables over
+the constrained pin's transition, and the view's comment names it. It first
+compares the same measurement without the variation and at a zero
+transition with the model's own arcs, and stops the views if any differs by
+more than 2 ps.
+
+In release 1.1 the views had neither correction and were written from the
+flow's typical extraction at every corner. At ``rst_n`` the three together
+put recovery 0.36 ns nearer than the partition's own timing at a zero
+transition, and about 0.43 ns at the transition that the top's reset tree
+gives (run record "Partition timing views").
+
+Partition pin budgets
+~~~~~~~~~~~~~~~~~~~~~
+
+The partition's constraints count every input and output delay from the mean
+``clk`` arrival at its own registers, as derived in
+`Legnica-MAP specification <spec.rst>`__, section "Port budgets". The views
+carry the arcs of the partition as built, so the top is timed against them
+directly. A user of the views elsewhere must keep the budgets below.
+
+.. list-table:: Partition pin budgets
+   :header-rows: 1
+
+   * - pins
+     - max delay outside
+     - min delay
+   * - every input and output not named below
+     - 3.0 ns
+     - -0.8 ns
+   * - ``bist_pass_in``, ``bist_pass_out``
+     - 4.7 ns
+     - 0 (input), -0.8 ns (output)
+   * - ``rst_n``, recovery and removal
+     - 3.0 ns
+     - 0
+   * - ``scan_in``, ``scan_out``, ``scan_enable``, ``test_mode``
+     - a fifth of the period plus 2.6 ns
+     - -0.8 ns
+
+``rst_n`` comes only from the top's core reset register,
+``u_reset_control.core_top_n``, through the reset tree that the top's flow
+builds at placement. At the fast corner that tree brings it to the
+partition pins about 0.8 ns after the partitions' mean ``clk`` arrival, so
+its removal budget is the top's side at the mean arrival, a minimum input
+delay of 0, rather than the -0.8 ns of the other pins. Up to release 1.1 it
+had the -0.8 ns, and the flow's hold repair put delay cells on the
+partition's reset branches (106 of them, the largest 1.08 ns at the slow
+corner), where they only lengthened recovery. Flat timing of release 1.1
+found at least 1.52 ns of removal slack through every partition's ``rst_n``
+at the fast corner. With the new budget the
+partition's reset branches hold only buffers (541 sg13g2_buf_1, 51
+sg13g2_buf_2 and 23 larger ones ahead of the 3,524 RESET_B pins, run record
+"Partition timing views"). The recovery budget stays 3.0 ns.
+In the test modes ``rst_n`` comes straight from the block's pin through the
+reset bypass, where the top's bound on assertion applies and removal is not
+checked.
 
 Two kinds of figure rest on the partition's abstract rather than its layout.
 The top's timing, in sign-off and in the top's own models, reads each
