@@ -51,6 +51,7 @@ def worst_path(checks, name, instance, direction):
         "type": path.get("type", "-"),
         "path_delay": nanoseconds(path.get("path_delay")),
         "source_reference": (source[-1]["pin"], nanoseconds(source[-1]["arrival"])) if source else None,
+        "start_arrival": nanoseconds(points[0]["arrival"]) if points else None,
         "target_reference": (target[-1]["pin"], nanoseconds(target[-1]["arrival"])) if target else None,
         "start": path.get("startpoint", "-"),
         "end": path.get("endpoint", "-"),
@@ -172,9 +173,20 @@ def adjustment(view_path, flat_path, name, side, latency):
         if "/" in point or point != (flat_path["start"] if start else flat_path["end"]):
             continue
         view_reference, flat_reference = view_path[key], flat_path[key]
-        if not view_reference or not flat_reference or view_reference[0] == flat_reference[0]:
+        if view_reference and flat_reference:
+            if view_reference[0] == flat_reference[0]:
+                continue
+            shift = view_reference[1] - flat_reference[1]
+        elif start and not view_reference and not flat_reference:
+            # an input delay's report has no clock path, and the port's arrival is the
+            # reference register's clock arrival plus the same delay in both analyses
+            if view_path["start_arrival"] is None or flat_path["start_arrival"] is None:
+                continue
+            shift = view_path["start_arrival"] - flat_path["start_arrival"]
+            if abs(shift) < 1e-4:
+                continue
+        else:
             continue
-        shift = view_reference[1] - flat_reference[1]
         total += sign * shift if start else -sign * shift
         notes.append("%s reference %.4f later in the view" % ("launch" if start else "capture", shift))
     return total, "; ".join(notes)

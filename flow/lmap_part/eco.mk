@@ -44,7 +44,13 @@ part-eco: $(PART_ECO_RESULTS)/6_final.odb $(PART_ECO_RESULTS)/6_final.gds
 # under them and check_arcs.py puts them into the view as tables over the input
 # transition.
 PART_VIEWS_PARASITICS ?= $(BUILD)/part-eco/after/parasitics
-PART_VIEWS_TRANSITIONS ?= 0 0.05 0.1 0.2 0.4 0.8 1.5
+PART_VIEWS_TRANSITIONS ?= 0 0.05 0.1 0.15 0.2 0.3 0.4 0.5 0.6 0.7 0.8 1.0 1.5
+
+# the clock's transition at the partition's clk pin in the top, from flat timing
+# of the routed top (typical between the two)
+PART_VIEWS_CLOCK_TRANSITION_slow ?= 0.058
+PART_VIEWS_CLOCK_TRANSITION_typ ?= 0.046
+PART_VIEWS_CLOCK_TRANSITION_fast ?= 0.034
 PART_VIEWS_OPENROAD ?= $(OPENROAD) -no_splash -threads 4 -exit
 PART_VIEWS_LOGS = $(PART_ECO_WORK)/logs/$(PLATFORM)/lmap_part/$(PART_ECO_VARIANT)
 PART_VIEWS_CELLS = $(FLOW_HOME)/platforms/$(PLATFORM)/lib/sg13g2_stdcell
@@ -65,11 +71,12 @@ $(PART_ECO_RESULTS)/6_final_model.sdc: $(PART_ECO_RESULTS)/6_final.odb flow/lmap
 
 define part_view
 $(PART_ECO_RESULTS)/lmap_part_$(1).lib: $(PART_VIEWS_PARASITICS)/slow_1p08V_125C.spef $(PART_ECO_RESULTS)/6_final_model.sdc \
-  flow/views/part_model.tcl flow/views/check_arcs.py
+  flow/views/part_model.tcl flow/views/check_arcs.py flow/lmap_part/eco.mk
 	VIEWS_LIBS="$(PART_VIEWS_CELLS)_$(PART_VIEWS_CORNER_$(1)).lib \
 	  $(PART_VIEWS_SRAM)_$(or $(PART_VIEWS_SRAM_$(1)),$(PART_VIEWS_CORNER_$(1))).lib" \
 	  VIEWS_ODB=$(PART_ECO_RESULTS)/6_final.odb VIEWS_SPEF=$(PART_VIEWS_PARASITICS)/$(PART_VIEWS_CORNER_$(1)).spef \
 	  VIEWS_SDC=$(PART_ECO_RESULTS)/6_final_model.sdc VIEWS_TRANSITIONS="$(PART_VIEWS_TRANSITIONS)" \
+	  VIEWS_CLOCK_TRANSITION=$(PART_VIEWS_CLOCK_TRANSITION_$(1)) \
 	  VIEWS_RAW_LIB=$(PART_ECO_RESULTS)/lmap_part_$(1).model.lib VIEWS_ARCS=$(PART_ECO_RESULTS)/lmap_part_$(1).arcs.tsv \
 	  $(if $(filter slow,$(1)),VIEWS_LEF=$(PART_ECO_RESULTS)/lmap_part.lef) \
 	  $(PART_VIEWS_OPENROAD) flow/views/part_model.tcl > $(PART_VIEWS_LOGS)/views_$(1).log 2>&1 || \
