@@ -46,11 +46,14 @@ part-eco: $(PART_ECO_RESULTS)/6_final.odb $(PART_ECO_RESULTS)/6_final.gds
 PART_VIEWS_PARASITICS ?= $(BUILD)/part-eco/after/parasitics
 PART_VIEWS_TRANSITIONS ?= 0 0.05 0.1 0.15 0.2 0.3 0.4 0.5 0.6 0.7 0.8 1.0 1.5
 
-# the clock's transition at the partition's clk pin in the top, from flat timing
-# of the routed top (typical between the two)
-PART_VIEWS_CLOCK_TRANSITION_slow ?= 0.058
-PART_VIEWS_CLOCK_TRANSITION_typ ?= 0.046
-PART_VIEWS_CLOCK_TRANSITION_fast ?= 0.034
+# The clock's transition at the partition's clk pin: the value at which the
+# latency from the pin to u_bist_engine.command_q equals flat timing's through
+# the top's trunk (1.404 ns at slow, 0.635 ns at fast), typical between the two.
+# An ideal port has no wire delay to the first clock buffer, so this is below
+# the slew that the top gives at the pin (0.051 and 0.023 ns).
+PART_VIEWS_CLOCK_TRANSITION_slow ?= 0.040
+PART_VIEWS_CLOCK_TRANSITION_typ ?= 0.027
+PART_VIEWS_CLOCK_TRANSITION_fast ?= 0.014
 PART_VIEWS_OPENROAD ?= $(OPENROAD) -no_splash -threads 4 -exit
 PART_VIEWS_LOGS = $(PART_ECO_WORK)/logs/$(PLATFORM)/lmap_part/$(PART_ECO_VARIANT)
 PART_VIEWS_CELLS = $(FLOW_HOME)/platforms/$(PLATFORM)/lib/sg13g2_stdcell

@@ -5,8 +5,8 @@ read_db $::env(VIEWS_ODB)
 read_spef $::env(VIEWS_SPEF)
 read_sdc $::env(VIEWS_SDC)
 
-# clk at the transition that the top's trunk gives at the partition pins, which
-# adds about 26 ps of latency inside at the slow corner against an ideal edge
+# clk at the top trunk's drive, which adds about 22 ps of latency inside at the
+# slow corner against an ideal edge
 set_input_transition $::env(VIEWS_CLOCK_TRANSITION) [get_ports clk]
 
 # the model takes the tree's latency as its own and leaves the source's to the user
