@@ -616,11 +616,54 @@ compares the same measurement without the variation and at a zero
 transition with the model's own arcs, and stops the views if any differs by
 more than 2 ps.
 
+``clk`` is taken at the top trunk's drive: the transition at the partition's
+``clk`` pin at which the latency inside the partition equals the one flat
+timing finds through the top's trunk, 0.040 ns at the slow corner and
+0.014 ns at the fast corner (0.027 ns at typical, between the two, not
+measured). An ideal port has no wire delay to the first clock buffer, so
+these lie below the transitions that the top gives at the pin (0.051 and
+0.023 ns). Against an ideal edge they add about 22 ps of latency inside the
+partition at the slow corner, which the clock-to-output arcs and the hold
+arcs carry. A top that drives the pin otherwise must allow for the
+difference. The input transitions of the tables are 0, 0.05, 0.1, 0.15,
+0.2, 0.3, 0.4, 0.5, 0.6, 0.7, 0.8, 1.0 and 1.5 ns.
+
 In release 1.1 the views had neither correction and were written from the
 flow's typical extraction at every corner. At ``rst_n`` the three together
 put recovery 0.36 ns nearer than the partition's own timing at a zero
 transition, and about 0.43 ns at the transition that the top's reset tree
 gives (run record "Partition timing views").
+
+Views against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-flat-timing`` times the top on the views as well as flat, in
+every mode at the slow and fast corners, and compares the two at every pin
+of every partition, for setup (with recovery) and for hold (with removal).
+At an input the view's slack is that of its check arc at the pin, at an
+output that of the paths through its clock-to-output arc, and flat timing
+gives the worst slack through the same hierarchical pin. The check fails
+where the view's slack is larger than flat timing's by more than the
+tolerance, where a pin is timed in one analysis only, and on any input it
+cannot read. Pins that neither analysis times are listed.
+
+Two differences lie in the constraints rather than in the views, and the
+comparison takes them out before it judges a pin. The port budgets count
+from the register nearest the mean clock arrival, and flat timing takes that
+mean over the partitions' registers too, so a port path can start or end at
+another reference register in the two analyses (up to 0.19 ns apart). The
+view's slack is moved to flat timing's register. A bound set with
+``-ignore_clock_latency`` to a partition pin (the reset pins' bound on
+assertion in the test modes) ends at the view's check arc, from which the
+model has taken the capture latency inside the partition, so the view's
+largest clock tree path is taken off its slack there.
+
+The tolerance is 10 ps. It covers the partition's own hold inside the top,
+which reads 4 to 6 ps worse in flat timing than alone (the top's side of a
+pin moves the partition's flops' clock arrivals by that much), 2 ps for the
+linear interpolation of the check tables between their transitions, and 2
+ps for the four-digit path reports from which the two adjustments are
+taken.
 
 Partition pin budgets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -927,18 +970,19 @@ stop a run in progress, and a second request during a run is ignored.
 Open items
 ----------
 
-The block is released with the open items of ``signoff/pending``, each with
-its figure:
+The open items of ``signoff/pending``, each with its figure:
 
-- ``lmap_part:mutants:all``, partition mutants caught, 24 of 30 in the
-  release run's draw against 26
-- ``lmap_top:levels``, the top's level check, open while the partition's own
-  run is open
 - ``bench-mbist-faults``, macro faults covered only by the memory BIST
   simulations, not by the bench
 - ``sim-mbist-sdf``, no timing check evaluated in the back-annotated BIST runs
+- ``check-flat-timing``, the partition's views against flat timing: on
+  the routed top of the verification build (run record "Partition timing
+  views"), the setup through ``u_part3/evt_map_channel[3]`` at the slow
+  corner is 10.1 to 10.2 ps more optimistic than flat timing in the four
+  modes, against the tolerance of 10 ps. That clock-to-output arc drives a
+  top net with a 1.63 ns transition. Every other pin is within 6.9 ps.
 
-The partition's timing view puts the recovery of ``rst_n`` at its flops
-about 0.43 ns nearer than flat timing finds it. The top's ECO bounds the
-reset path to each partition pin to 3.10 ns for this reason, and a user of
-the view elsewhere must allow the same margin.
+The event outputs' rule after a reset is checked through the justification
+counters, so no pin shows a spurious event of kind 0, one on channels 12 to
+15, or one after an ``rst_n`` pulse in ``test_mode``, where the counters keep
+no count (`Interfaces <interface.rst>`__, section "Leaving reset").

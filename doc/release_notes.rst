@@ -1,6 +1,66 @@
 Release notes
 =============
 
+Release 1.2 (in preparation)
+----------------------------
+
+Release 1.2 is not yet released. Its figures will come from one
+uninterrupted clean-checkout ``make signoff`` of the released commit, which
+has not been made. A verification build of the changes below, from an empty
+build folder, ended ``SIGNOFF PASS`` at both levels (run record "Partition
+timing views").
+
+What changes since release 1.1:
+
+* The partition's timing views are written one corner a session from
+  signoff's extraction of that corner. Their setup and hold arcs are
+  measured again under the constraints' 5% on-chip variation, at 13 input
+  transitions and with ``clk`` at the top trunk's drive, and written as
+  tables over the input transition (``doc/integration.rst``, section
+  "Partition timing views"). ``write_timing_model`` sets the derating aside,
+  which in release 1.1 put ``rst_n``'s recovery about 0.43 ns nearer than
+  flat timing found it.
+* ``rst_n``'s removal budget at the partition pins is 0, the top's side at
+  the mean ``clk`` arrival, in place of -0.8 ns. The partition's reset
+  branches carry no delay cells (106 in release 1.1, the largest 1.08 ns).
+* The top's ECO no longer bounds the reset path to the partition pins to
+  3.10 ns.
+* ``make check-flat-timing`` compares the views with flat timing at every
+  partition pin, in every mode at the slow and fast corners, with a
+  tolerance of 10 ps.
+* ``+test=reset_core`` and ``+test=reset_all`` read every justification
+  counter against the reference model after each core reset, so an event
+  at the release shows as a count.
+
+.. list-table:: Views against flat timing, worst pin (ns)
+   :header-rows: 1
+
+   * - side, corner
+     - release 1.1
+     - release 1.2 flow, verification build
+   * - setup, slow
+     - 0.697
+     - 0.010
+   * - setup, fast
+     - 0.292
+     - 0.006
+   * - hold, slow
+     - 0.166
+     - 0.005
+   * - hold, fast
+     - 0.095
+     - 0.002
+
+Open: the views' comparison fails on 4 rows, the setup through
+``u_part3/evt_map_channel[3]`` at the slow corner (10.1 to 10.2 ps against
+10 ps); the event outputs' rule is not checked for a spurious event of kind
+0, one on channels 12 to 15, or one after a test-mode ``rst_n`` pulse; the
+MBIST bench run cannot plant a macro fault, and Icarus evaluates no timing
+check in the back-annotated BIST runs.
+
+Release 1.1 stays buildable from commit 52dd3cf with ``make signoff`` from a
+clean checkout.
+
 Release 1.1
 -----------
 

@@ -82,4 +82,120 @@ Fix
   0 still had 0.141 ns to spare without delay cells.
 - The top's ECO no longer bounds the reset path to the partition pins.
 
-COMPARISON_PLACEHOLDER
+Verification build
+------------------
+
+The changed flow was run from an empty build folder in a worktree of commit
+e22a649 with ``make signoff``: the partition from synthesis (46 minutes with
+its ECO and views), then the top. The make was stopped after the top's ECO
+so that the partition's signoff could run beside the top's route, and the
+rest was run by hand in the order of ``make signoff``. Both signoffs and the
+own checks ran at commit e973083, which adds the bench's counter checks and
+the comparison; no flow stage reads what it changes. This is not the
+release run, which is one uninterrupted ``make signoff`` of the commit to be
+released.
+
+.. list-table:: Signoff of the verification build
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup (ns)
+     - hold (ns)
+     - mutants
+     - power
+   * - ``lmap_part``
+     - ``SIGNOFF PASS``, 29 passed
+     - +0.108
+     - +0.010 (``bist_pass_out``, fast)
+     - 27 of 30, control 16 of 20
+     - 47.17 mW
+   * - ``lmap_top``
+     - ``SIGNOFF PASS``, 30 passed
+     - +0.318
+     - +0.050
+     - 28 of 30, control 19 of 20
+     - 214.52 mW
+
+The partition's reset branches hold no delay cell (541 sg13g2_buf_1, 51
+sg13g2_buf_2 and 23 larger buffers ahead of the 3,524 RESET_B pins, against
+106 delay cells in release 1.1), and its ECO made no recovery edit. The
+top's ECO, without the reset bound, started from -0.736 ns of setup at the
+slow corner on a recovery path inside the top (``core_top_n`` to
+``sdh_in_data_q[18]``) and ended at +0.201 ns after two rounds. Flat timing
+reads +0.318 ns of setup and +0.050 ns of hold; ``rst_n``'s recovery and
+removal through every partition pin are met.
+
+Views against flat timing
+-------------------------
+
+``make check-flat-timing`` now compares the views with flat timing at every
+partition pin (``doc/integration.rst``, section "Views against flat
+timing"). Rows are pins, modes, corners and sides, 6,112 compared in each
+run. "over" counts the rows more optimistic than flat timing by more than
+the tolerance of 10 ps.
+
+.. list-table:: Worst view minus flat slack (ns) and rows over the tolerance
+   :header-rows: 1
+
+   * - side, corner
+     - release 1.1 views
+     - ideal clk, 7 transitions
+     - clk at 0.058/0.034 ns, 13 transitions
+     - clk at 0.040/0.014 ns, 13 transitions
+   * - setup, slow
+     - 0.697 (``u_part3/scan_in[1]``), 1,532 over
+     - 0.035 (``u_part3/evt_map_channel[3]``), 708 over
+     - 0.012 (``u_part1/bist_command[1]``), 228 over
+     - 0.010 (``u_part3/evt_map_channel[3]``), 4 over
+   * - setup, fast
+     - 0.292, 816 over
+     - 0.011, 8 over
+     - 0.009, 0 over
+     - 0.006, 0 over
+   * - hold, slow
+     - 0.166 (``u_part3/cfg_partition[0]``), 652 over
+     - 0.030 (``u_part2/cfg_data[1]``), 792 over
+     - 0.010, 0 over
+     - 0.005, 0 over
+   * - hold, fast
+     - 0.095, 1,212 over
+     - 0.008, 0 over
+     - 0.007, 0 over
+     - 0.002, 0 over
+
+The first column is the release 1.1 build. The others are the verification
+build's top and flat timing with three sets of views of its partition: those
+of commit e22a649, on which the top was placed and routed, and two trials,
+the last being the views of commit 5667f15's flow. Before the two constraint
+adjustments, the release 1.1 views read 1.838 ns at ``u_part2/rst_n`` in
+shift and capture (the test modes' bound on reset assertion, set with
+``-ignore_clock_latency``), and the new views 0.167 ns at the ``scan_in``
+pins, whose launch in flat timing counts from a partition register that
+lies 0.185 ns later than the top's.
+
+The second column's rows at the slow corner were the clock-to-output arcs
+and the hold arcs, 25 to 35 ps, all from the latency inside the partition,
+where the views took an ideal edge at ``clk``. The third took the slew that
+flat timing reads at the partition's first clock buffer (0.058 ns at slow)
+at the pin, which gave about 10 ps too much latency, because the ideal port
+has no wire delay to that buffer and the slew grows along it: with it,
+``bist_command[1]``'s setup path inside the partition reads the same data
+delay as flat timing (2.987 ns) and 1.414 ns of capture latency against
+flat timing's 1.404 ns. The views now take the transition at which the two
+latencies agree, 0.040 ns at slow and 0.014 ns at fast. Interpolation also
+mattered: with the clock at 0.058 ns, going from seven to thirteen input
+transitions took the worst row from 19.9 to 12.2 ps.
+
+What is open: the setup through ``u_part3/evt_map_channel[3]`` at the slow
+corner stays 10.1 to 10.2 ps over flat timing in the four modes, against
+the tolerance of 10 ps. Its clock-to-output arc drives a top net whose
+transition reaches 1.63 ns, where the view's arrival at the first top cell
+is 8 ps early. The check fails, and ``signoff/pending`` lists it. The top of
+the verification build was placed and routed on the views of commit
+e22a649; the release run builds the top on the final views.
+
+Seen to fail: the comparison failed on the release 1.1 views, on a view
+report with one pin's paths removed (timed in flat only), on a garbage
+line, a cut report, a truncated report file and a missing one, and passed
+with the views compared with themselves.

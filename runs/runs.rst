@@ -142,6 +142,16 @@ utilization. A dash marks a figure the stage does not give.
      - 0 (KLayout)
      - 24,008
      - 52.9%
+   * - rst_n removal budget 0, views with derating, verification build, signoff
+     - e22a649
+     - signoff
+     - +0.108
+     - 0
+     - +0.010 (fast)
+     - -
+     - 0 (KLayout)
+     - -
+     - 52.7%
 
 .. list-table:: Top ``lmap_top``
    :header-rows: 1
@@ -386,6 +396,16 @@ utilization. A dash marks a figure the stage does not give.
      - 0 (KLayout)
      - 22,735
      - -
+   * - on the new partition views, ECO without the reset bound, verification build, signoff
+     - e22a649
+     - signoff
+     - +0.318
+     - 0
+     - +0.050 (fast)
+     - -
+     - 0 (KLayout)
+     - -
+     - -
 
 Records of the runs that decided something:
 
@@ -405,3 +425,4 @@ Records of the runs that decided something:
 - ``signoff_fourth_pass.rst``: the clean-checkout ``make signoff`` of release 1.0, the distributor's mux, the clock tree across levels and flat timing.
 - ``mbist_netlist.rst``: the memory BIST on the final netlists with a fault in each macro, and back-annotated at slow and fast.
 - ``signoff_fifth_pass.rst``: the clean-checkout ``make signoff`` of 483a40c, the reset-pulse bench that meets the partition's mutant bar, and both levels' ``SIGNOFF PASS`` (release 1.1).
+- ``partition_views.rst``: the partition's timing views written with on-chip variation, the reset budget without delay cells, the verification build of both levels and the views against flat timing pin by pin.

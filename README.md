@@ -24,6 +24,23 @@ documents and `signoff/pending` differ; no input of a flow stage changed.
 The final databases of both levels are sha1-identical to those of
 release 1.0. Release notes are in `doc/release_notes.rst`.
 
+Release 1.2 is in preparation on this branch and is not yet released. The
+partition's timing views are now written with the 5% on-chip variation, at
+13 input transitions and at the top trunk's clock drive, from signoff's
+extraction of each corner. `rst_n`'s removal budget at the partition pins
+is 0 (the top's side at the mean arrival), so the partition's reset
+branches carry no delay cells, and the top's ECO no longer bounds the reset
+path to the partitions. `+test=reset_core` and `+test=reset_all` read every
+justification counter against the reference model after each core reset,
+and `make check-flat-timing` compares the views with flat timing at every
+partition pin. A verification build of these changes from an empty build
+folder (commit e22a649 for the flow, signed off at e973083) ended
+`SIGNOFF PASS` at both levels, and every own check passed except the views'
+comparison, in which 4 rows exceed its tolerance of 10 ps by up to 0.2 ps
+(`runs/partition_views.rst`). The release run, one uninterrupted
+clean-checkout `make signoff` of the commit to be released, has not been
+made; the figures below remain release 1.1's.
+
 ## Targets and results
 
 All figures are from the runs of `runs/signoff_fifth_pass.rst` named above:
@@ -69,28 +86,34 @@ coverage and mutants at both levels, the partition to global placement with
 its flow checks, both early checks, the floorplan and reset-domain checks
 and the memory BIST runs on the RTL.
 
-Open weaknesses (`signoff/pending` lists the first, the BIST items):
+Open weaknesses (`signoff/pending` lists the BIST items and the views'
+comparison):
 
+- The release run of release 1.2 (one uninterrupted clean-checkout
+  `make signoff` of the released commit) has not been made. Its changes
+  were run in the verification build named above, in which the top was
+  placed and routed on an earlier form of the partition's views.
+- `make check-flat-timing` fails on the views' comparison: the setup
+  through `u_part3/evt_map_channel[3]` at the slow corner is 10.1 to 10.2 ps
+  more optimistic on the views than in flat timing, against a tolerance of
+  10 ps. That clock-to-output arc drives a top net with a 1.63 ns
+  transition. Every other pin is within 6.9 ps. The flat timing figures
+  themselves pass.
 - The MBIST bench run cannot plant a macro fault from the ports, so failing
   macros are simulated only in `make sim-mbist`, `make sim-mbist-netlist`
   and `make sim-mbist-sdf`. Icarus does not evaluate the cell models' timing
   checks in the back-annotated runs (`runs/mbist_netlist.rst`).
-- The partitions' timing views put rst_n's recovery 0.43 ns nearer than flat
-  timing finds it. The top's ECO bounds the reset path to their pins instead,
-  and the views were not rebuilt.
+- The event outputs' rule after a reset is checked through the counters, so
+  no pin shows a spurious event of kind 0, one on channels 12 to 15, or one
+  after an `rst_n` pulse in `test_mode`, where the counters keep no count.
+  In `reset_core` the clear of `MAP_JUSTIFICATION[1]` cut by `rst_n` can
+  land after the release and hide such an event on that counter once.
 - The partition's mutant bar is met at its minimum in one of the two draws
   that signoff makes of these files (26 of 30; the other gives 27). The
   survivors are 18 and 24, which no legal input reaches, the TUG-3 column
   constant, which `make check-mutant-equiv` proves equivalent, and, in one
   draw, 32 (`position_tug` unreset), whose difference reaches only
-  `evt_map_channel`, which no pin of the top shows and the bench may not
-  read inside the design.
-- The rule for the event outputs after a reset (`doc/interface.rst`,
-  section "Leaving reset") is stated but checked by no bench run, for the
-  same reason.
-- The clean-checkout `make signoff` of record is of 483a40c; its signoffs
-  were repeated at 1e50f6d on the same build rather than in a second
-  uninterrupted run.
+  `evt_map_channel`, which no pin of the top shows after a test-mode pulse.
 
 The specification's weaknesses found by reasoning are listed in
 `doc/design_review.rst` and `signoff/pending`.
@@ -128,7 +151,7 @@ PDK is read from `$PDK_ROOT/ihp-sg13g2`.
 | `make part-eco`, `make part-eco-abstract`, `make top-eco` | the ECO stages on signoff's extraction of the routed databases, and the partition's views |
 | `make views`, `make check-views` | the hand-off views of both levels in `build/views` from the ECO databases and sign-off's extraction, and their check (see `doc/integration.rst`, Views) |
 | `make check-floorplan` | holds the placed partition and the flow settings to the floorplan and scan targets |
-| `make check-channels`, `check-clock`, `check-flat-timing`, `check-current-density`, `check-tm2-spacing`, `sim-four-state`, `sim-four-state-netlist`, `sim-scan-shift`, `sim-mbist-netlist` | the project's own sign-off checks on the final layouts |
+| `make check-channels`, `check-clock`, `check-flat-timing`, `check-current-density`, `check-tm2-spacing`, `sim-four-state`, `sim-four-state-netlist`, `sim-scan-shift`, `sim-mbist-netlist` | the project's own sign-off checks on the final layouts; `check-flat-timing` also compares the partition's views with flat timing at every partition pin |
 | `make sim-mbist` | the memory BIST runs of `sim-mbist-netlist` (clean, a stuck bit in each macro and in all like macros, neighbouring-word coupling) on the RTL |
 | `make sim-mbist-sdf` | the clean run and a stuck bit in `u_part1`'s map store on both levels' netlists with delays back-annotated from sign-off's parasitics at the slow and fast corners |
 | `make check-mutant-equiv`, `check-mutant-equiv-selftest` | module-level equivalence of the mutant survivors (sby), and its check on a caught mutant |
