@@ -126,6 +126,36 @@ slow corner on a recovery path inside the top (``core_top_n`` to
 reads +0.318 ns of setup and +0.050 ns of hold; ``rst_n``'s recovery and
 removal through every partition pin are met.
 
+.. list-table:: Own checks of the verification build
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make views``, ``check-views``
+     - pass
+   * - ``check-flat-timing``, flat figures
+     - pass, setup +0.318 ns (func, slow), hold +0.050 ns (func, fast)
+   * - ``check-flat-timing``, views against flat timing
+     - fail, below
+   * - ``check-clock``
+     - pass, insertion 3.462 ns, skew 0.585 ns at slow
+   * - ``check-channels``
+     - pass, widest 29.76 um
+   * - ``check-current-density``
+     - pass, top 0.572 of the bound (0.639 at 1.25 times the workload)
+   * - ``check-tm2-spacing``
+     - pass, 3,713 shapes
+   * - ``sim-four-state``, ``sim-four-state-netlist``
+     - pass, 84 control output bits known for 3,000 cycles
+   * - ``sim-scan-shift``
+     - pass, 12 chains, longest 2,152
+   * - ``sim-mbist``, ``sim-mbist-netlist``
+     - pass
+   * - ``check-mutant-equiv``
+     - exit 0, survivors 11, 22, 29 and 32 proved equivalent
+   * - ``ir-workload``
+     - pass, VSS 8.701 mV at 1.25 times the workload
+
 Views against flat timing
 -------------------------
 

@@ -24,7 +24,7 @@ documents and `signoff/pending` differ; no input of a flow stage changed.
 The final databases of both levels are sha1-identical to those of
 release 1.0. Release notes are in `doc/release_notes.rst`.
 
-Release 1.2 is in preparation on this branch and is not yet released. The
+Release 1.2 is in preparation on main and is not yet released. The
 partition's timing views are now written with the 5% on-chip variation, at
 13 input transitions and at the top trunk's clock drive, from signoff's
 extraction of each corner. `rst_n`'s removal budget at the partition pins
