@@ -31,7 +31,7 @@ module lmap_arbiter (
 
   always_comb begin
     for (int c = 0; c < 12; c++) begin
-      request[c] = carry[c] | (pending[c] != 2'd0);
+      request[c] = channel_active[c] & (carry[c] | (pending[c] != 2'd0));
       upper_mask[c] = 4'(c) >= rotation;
     end
   end

@@ -134,6 +134,8 @@ module lmap_demapper (
   end
 
   // decoded byte
+  // A byte of a channel whose enable is low is dropped here and again at
+  // the vote, so that no stage carries it across a one-cycle drop.
   logic       kind_valid;
   logic [3:0] kind_channel;
   logic [7:0] kind_data;
@@ -160,7 +162,7 @@ module lmap_demapper (
       kind_head <= 1'b0;
       kind_bit <= 1'b0;
     end else begin
-      kind_valid <= byte_valid;
+      kind_valid <= byte_valid & channel_active[byte_channel];
       kind_channel <= byte_channel;
       kind_data <= info_data;
       kind_count <= info_count;

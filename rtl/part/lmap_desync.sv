@@ -131,7 +131,8 @@ module lmap_desync #(
 
   // read data alignment
   // The store answers two cycles after the read, so the byte's channel,
-  // select and wait follow it through two stages.
+  // select and wait follow it through two stages. Each stage drops a byte
+  // whose channel's enable is low, even for one cycle.
   logic       fetch_valid;
   logic [3:0] fetch_channel;
   logic [1:0] fetch_select;
@@ -152,11 +153,11 @@ module lmap_desync #(
       answer_select <= '0;
       answer_wait <= '0;
     end else begin
-      fetch_valid <= grant_valid;
+      fetch_valid <= grant_valid & channel_active[grant_channel];
       fetch_channel <= grant_channel;
       fetch_select <= grant_select;
       fetch_wait <= grant_age;
-      answer_valid <= fetch_valid;
+      answer_valid <= fetch_valid & channel_active[fetch_channel];
       answer_channel <= fetch_channel;
       answer_select <= fetch_select;
       answer_wait <= fetch_wait;
@@ -164,7 +165,6 @@ module lmap_desync #(
   end
 
   // tributary output
-  // A byte already read when its channel is disabled is not sent.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       trib_out_valid <= 1'b0;

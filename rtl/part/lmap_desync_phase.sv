@@ -26,23 +26,31 @@ module lmap_desync_phase (
     end
   end
 
+  logic [11:0] run_state;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      channel_run <= '0;
+      run_state <= '0;
     end else begin
       for (int c = 0; c < 12; c++) begin
         if (!channel_active[c]) begin
-          channel_run[c] <= 1'b0;
+          run_state[c] <= 1'b0;
         end else if (target_reached[c]) begin
-          channel_run[c] <= 1'b1;
+          run_state[c] <= 1'b1;
         end
       end
     end
   end
 
+  // The enable also stops the nco in the cycle in which it falls, so that
+  // no carry of the old stream reaches a channel that restarts at once.
+  assign channel_run = run_state & channel_active;
+
   // event delay
   // The sample waits two cycles, so that the write position already holds
-  // the event's byte and the nco state is that of the cycle after it.
+  // the event's byte and the nco state is that of the cycle after it. Every
+  // stage drops the event of a channel whose enable is low, so that a
+  // channel that restarts at once never takes an event of the old stream.
   logic       event_seen;
   logic [3:0] event_channel;
   logic       event_due;
@@ -55,9 +63,9 @@ module lmap_desync_phase (
       event_due <= 1'b0;
       due_channel <= '0;
     end else begin
-      event_seen <= evt_demap_valid;
+      event_seen <= evt_demap_valid & channel_active[evt_demap_channel];
       event_channel <= evt_demap_channel;
-      event_due <= event_seen;
+      event_due <= event_seen & channel_active[event_channel];
       due_channel <= event_channel;
     end
   end
@@ -113,7 +121,7 @@ module lmap_desync_phase (
       count_bytes <= '0;
       count_phase <= '0;
     end else begin
-      count_valid <= sample_valid;
+      count_valid <= sample_valid & channel_active[sample_channel];
       count_channel <= sample_channel;
       count_e4 <= sample_e4;
       count_written <= sample_written;
