@@ -43,6 +43,7 @@ module lmap_tap (
   logic [9:0]  status_shift;
   logic        dr_out;
   logic        update_start;
+  logic        start_wanted;
   logic        start_pending;
   logic        launch;
   logic        acknowledge_tck;
@@ -152,8 +153,10 @@ module lmap_tap (
     end
   end
 
-  // Run request as a four-phase handshake with clk. A request that arrives
-  // while the previous one is still up waits in start_pending.
+  // Run request as a four-phase handshake with clk. The request rises at the
+  // edge that leaves Update-DR, so that a core reset just after it sees the
+  // request up when rst_n ends and ignores it. A request that arrives while
+  // the previous one is still up waits in start_pending.
   lmap_sync #(
     .WIDTH (1)
   ) u_acknowledge_sync (
@@ -164,14 +167,15 @@ module lmap_tap (
   );
 
   assign update_start = (state == UPDATE_DR) && (instruction == IR_MBIST_CONTROL) && control_bit;
-  assign launch = start_pending && !run_request && !acknowledge_tck;
+  assign start_wanted = update_start || start_pending;
+  assign launch = start_wanted && !run_request && !acknowledge_tck;
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       start_pending <= 1'b0;
       run_request <= 1'b0;
     end else begin
-      start_pending <= update_start || (start_pending && !launch);
+      start_pending <= start_wanted && !launch;
       run_request <= launch || (run_request && !acknowledge_tck);
     end
   end
