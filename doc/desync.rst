@@ -74,7 +74,9 @@ Phase detector
 
 Each channel counts W, the information bits that the demapper has written
 into its store, and K, the carries that its NCO has made and the arbiter has
-accepted. The store fill is W - 8K bits. The fill target is half the store:
+accepted. W counts the information bits of a byte that is on the
+partition's ``sdh_in`` pins in cycle t from cycle t + 6. The store fill is
+W - 8K bits. The fill target is half the store:
 256 bits of 512 for DS3 and E3, 1024 of 2048 for E4.
 
 The filter input is not the fill at an arbitrary time, because the fill
@@ -83,7 +85,9 @@ fixed stuff, whole bytes). It is latched once for every justification
 opportunity, when the demapper reports the opportunity's event, with W
 counting every information bit of the container byte that holds the S bit
 and of all bytes before it. That position is the same in every row, so the
-latched value carries no row-position swing. The three most significant
+latched value carries no row-position swing. The latch takes W, K and
+acc[27:25] as they stand in the second cycle after the event is on the
+partition's ``evt_demap`` pins, before that cycle's NCO addition. The three most significant
 bits of the accumulator are subtracted as well, since they give the part
 of the next output byte that is already due. The latched error is::
 
@@ -100,7 +104,9 @@ Phase filter
 
 The filter is proportional plus integral. Its gains are right shifts:
 Gp = FILTER_GAINS[3:0] and Gi = FILTER_GAINS[7:4]. Every shift is
-arithmetic, so it rounds toward minus infinity. One channel update, in
+arithmetic, so it rounds toward minus infinity. Every value of the register
+is computed as given, and the fill limits and the loop, ramp and step
+figures below hold at its reset value. One channel update, in
 this order:
 
 .. list-table:: Channel update
@@ -291,12 +297,13 @@ Update schedule
 
 Engine e (0 to E - 1) serves channels e, e + E, e + 2E and so on, one
 after another, so a round has S = ceil(12 / E) slots of U = 16 cycles. A
-free-running cycle counter starts at 0 in the first cycle after reset.
-Slot s of round k takes cycles (kS + s)U to (kS + s)U + 15, and in it
-engine e updates channel c = e + sE when c < 12. The update reads the
-channel's latched error in its first cycle, and the new increment is used
-by the NCO from cycle (kS + s + 1)U, the cycle after the update
-completes. An engine whose channel is disabled, or not yet locked, leaves
+free-running cycle counter is 0 in the cycle that ends at the first ``clk``
+edge at which the partition's ``rst_n`` is high. Slot s of round k takes
+cycles (kS + s)U to (kS + s)U + 15, and in it engine e updates channel
+c = e + sE when c < 12. The update reads the channel's latched error in its
+first cycle, Gi from the shadow's outputs in cycle (kS + s)U + 4 and Gp in
+cycle (kS + s)U + 6, and the new increment is used by the NCO from cycle
+(kS + s + 1)U, the cycle after the update completes. An engine whose channel is disabled, or not yet locked, leaves
 the nominal increment and a zero integral.
 
 Channel start
@@ -307,7 +314,8 @@ latched error and pending bytes are cleared and its increment is the
 nominal one. After it is enabled the demapper writes the bits of every
 container that follows the first start byte. The NCO is held, with no
 carry, until the fill W - 8K first reaches the target. It runs from the next
-cycle with the nominal increment. The channel is locked at its first event
+cycle with the nominal increment, so its first addition is in the cycle after
+W first reaches the target. The channel is locked at its first event
 after that, and its next update is the first to use the filter. The start
 offset is at most the row-position swing of the fill, which the first
 updates remove.

@@ -891,8 +891,8 @@ last bit of each shift is clocked with ``jtag_tms`` high.
      - 6
      -
    * - 4
-     - the run. The first ``tck`` edge after Update-DR raises the request,
-       which the ``clk`` side takes after two or three cycles. Done is
+     - the run. The rising edge of ``tck`` that leaves Update-DR raises the
+       request, which the ``clk`` side takes after two or three cycles. Done is
        visible 3,132 cycles after the first cycle with ``bist_mode`` high.
      - TMS 0, or the scans of steps 5 and 6
      - at least 1

@@ -336,7 +336,8 @@ partition's flops and is released by the top in step with its own logic.
    * - ``bist_command``
      - in
      - 3
-     - march step broadcast by the top's sequencer
+     - march step broadcast by the top's sequencer, each command for one
+       ``clk`` cycle with 0 between commands
    * - ``bist_pass_in``
      - in
      - 1
@@ -438,7 +439,9 @@ slot pattern above. The mapper's frame counter restarts on a request with
 ``sdh_out_frame`` and advances by one for each request, and each slot lies
 at its fixed position in the frame. ``sdh_out_frame`` is read only with a
 request, and a marker realigns the counter at once. Without markers the
-counter wraps after 9,720 requests.
+counter wraps after 9,720 requests. A marker that moves the frame by other
+than whole rows (E3: whole subframes) cuts the container rows it falls in,
+and their content is free.
 
 A request in cycle t is answered in cycle t + 8 on the partition's
 ``sdh_out`` pins and in cycle t + 10 on the top's pins, for each request,
@@ -511,7 +514,7 @@ Disabled channels
 
 A channel is disabled while its enable bit is 0, while its rate is 3
 (reserved), while its rate is E4 on a channel other than 3g, while channel 3g
-of its group is E4 (for channels 3g + 1 and 3g + 2), and after reset until
+of its group has RATE E4, enabled or not (for channels 3g + 1 and 3g + 2), and after reset until
 its shadow entry has been written. The path modules clear a channel's state
 whenever it is disabled, but the stores are not cleared, and a channel that
 is enabled again starts as after its first enable.
@@ -775,8 +778,9 @@ strobe of one ``aclk`` cycle, and the ``clk`` side detects its rising edge,
 so each clear gives exactly one pulse of one ``clk`` cycle.
 
 An event on the partition's pins in cycle t is in the count from cycle
-t + 3. A read returns the count as it stood at the second ``clk`` edge after
-the read address handshake, which is the first ``aclk`` edge after it. A clear
+t + 3. A read returns the count held in the ``clk`` cycle that ends at the
+second ``clk`` edge after the read address handshake, which is the first
+``aclk`` edge after it. A clear
 takes effect one ``clk`` cycle after its edge is seen, which is two ``clk``
 cycles after ``axi_bvalid`` rises, so a read whose address handshake comes
 after the write response handshake always returns the cleared count.
@@ -848,7 +852,10 @@ Where requests meet
      - channels 3g + 1 and 3g + 2 stop, keep their register values and start
        again from their settings when 3g leaves E4
    * - a write to ``FILTER_GAINS`` while channels run
-     - each channel's next filter update uses the new gains
+     - each channel's next filter update uses the new gains. An update
+       takes Gi from the shadow's outputs in cycle (kS + s)U + 4 and Gp in
+       cycle (kS + s)U + 6 (`Desynchronizer <desync.rst>`__, section
+       "Update schedule")
    * - a setting written while the distributor rewrites after a reset
      - the shadow ends with the value last written
    * - an AXI access while ``rst_n`` alone is asserted
@@ -889,7 +896,8 @@ The shadow drives the path modules with ``channel_enable[11:0]``,
 its enable bit AND a flag that is set by the first write of its entry since
 ``rst_n``, and it is 0 while the channel is disabled by the rate rules above.
 The shadow's outputs change three cycles after the cycle in which
-``cfg_write`` is on the partition's pins. A write that changes a channel's
+``cfg_write`` is on the partition's pins. After ``rst_n`` the gains are 0
+(both shifts 0) until address 0x10 is written. A write that changes a channel's
 rate gives exactly one cycle in which the outputs show the new rate with the
 channel's enable low.
 
@@ -949,8 +957,8 @@ and Shift-DR only.
      - none
 
 Data registers shift LSB first. A run starts from the rising edge of
-``tck`` that leaves Update-DR with a 1 in ``MBIST_CONTROL``. The start
-request is carried into the ``clk`` domain by a handshake whose request is
+``tck`` that leaves Update-DR with a 1 in ``MBIST_CONTROL``, and the start
+request rises at that edge. It is carried into the ``clk`` domain by a handshake whose request is
 synchronized, and the status bits are synchronized into ``tck`` before they
 are captured. A core reset during the handshake drops the request,
 and a request still high when ``rst_n`` ends is ignored until it has been
@@ -1225,8 +1233,9 @@ from the first edge at which the partition's ``rst_n`` is high:
   value without ``trib_out_valid``.
 * No request taken at or before the edge at which the reset acted is
   answered. Each request taken after it is answered 10 cycles later.
-* ``evt_map_*`` and ``evt_demap_*`` stay 0 up to and including the values
-  set at the sixth edge, since the first edge decodes a slot from the
+* ``evt_map_valid`` and ``evt_demap_valid`` stay 0 up to and including
+  the values set at the sixth edge, and the channel and kind outputs up to
+  and including the fifth, since the first edge decodes a slot from the
   frame position that the reset left, and that slot reaches the event
   outputs through five more stages.
 
