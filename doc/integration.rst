@@ -175,10 +175,11 @@ and ``aclk`` is high for one ``clk`` period. The block times the two as a
 synchronous pair with the edges coincident at its pins, and builds the
 ``aclk`` tree to the latency of the ``clk`` tree inside. Any offset between
 them at the pins therefore counts directly against the paths between the two
-domains. The constraints allow for it in the clock uncertainty, 0.45 ns for
-setup on every path into or out of ``aclk`` (against 0.225 ns within
-``clk``) and 0.05 ns for hold. The divider's phase error and the jitter
-between the two clocks at the pins must fit in these figures.
+domains. The constraints allow for it in the clock uncertainty of 0.45 ns,
+for setup and for hold, on every path into or out of ``aclk`` (against
+0.225 ns for setup and 0.05 ns for hold within ``clk``). The divider's phase
+error and the jitter between the two clocks at the pins must fit in this
+figure.
 
 ``tck`` (100 ns, 50% duty cycle) is asynchronous to both. The TAP uses both
 of its edges.

@@ -729,10 +729,10 @@ Timing budgets
 Port budgets
 ~~~~~~~~~~~~
 
-Port delays count from the mean clock arrival at the port registers. Setup
-uncertainty is 225 ps on ``clk`` and 450 ps on ``aclk``, and hold
-uncertainty 50 ps. The minimum input and output delay is 0. Ports are driven
-by sg13g2_buf_4 and load 20 fF.
+Port delays count from the mean clock arrival at the port registers. Clock
+uncertainty on ``clk`` is 225 ps for setup and 50 ps for hold, and on
+``aclk`` 450 ps for both. The minimum input and output delay is 0. Ports are
+driven by sg13g2_buf_4 and load 20 fF.
 
 .. list-table:: Port budgets
    :header-rows: 1

@@ -19,7 +19,7 @@ uncertainty_ns = [0.05, 0.225]
 name = "aclk"
 modes = ["func", "mbist"]
 period_ns = 15.036
-uncertainty_ns = [0.05, 0.45]
+uncertainty_ns = [0.45, 0.45]
 
 [[timing.clock]]
 name = "tck"
