@@ -181,8 +181,8 @@ for setup and for hold, on every path into or out of ``aclk`` (against
 error and the jitter between the two clocks at the pins must fit in this
 figure.
 
-``tck`` (100 ns, 50% duty cycle) is asynchronous to both. The TAP uses both
-of its edges.
+``tck`` (100 ns, 50% duty cycle) is asynchronous to both in the functional
+modes. The TAP uses both of its edges.
 
 Clock entry and insertion
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -212,7 +212,10 @@ carries the test clock (40 ns in shift and capture) in phase with ``clk``.
 The ``aclk`` scan chain shifts on the same pulses as the ``clk`` chains, and
 a divided ``aclk`` would load only half of it. The bypass select must follow
 ``test_mode``. In shift and capture every clock pin, ``tck`` included,
-carries the tester's 25 MHz clock.
+carries the tester's 25 MHz clock, and the three must be in phase at the
+block's pins. The block times the memory BIST start handshake and status
+between ``tck`` and ``clk`` in these modes as paths of one clock, with
+0.05 ns of hold uncertainty.
 
 Resets
 ------

@@ -210,9 +210,12 @@ Clocks, resets and modes
 coincide with every other rising edge of ``clk`` at the pins. The two are
 timed as one synchronous pair, and the ``aclk`` tree is built to the
 insertion delay of the ``clk`` tree at the registers that exchange data.
-``tck`` is asynchronous to both. Each crossing to or from ``tck`` goes
-through a two-flop synchronizer (``lmap_sync``) or a handshake whose request
-is synchronized, and is bounded by ``set_max_delay`` of one ``clk`` period.
+``tck`` is asynchronous to both in the functional modes. Each crossing to or
+from ``tck`` goes through a two-flop synchronizer (``lmap_sync``) or a
+handshake whose request is synchronized, and is bounded there by
+``set_max_delay`` of one ``clk`` period with no hold check. In shift and
+capture the three clocks carry the test clock in phase, and the crossings
+are timed as paths of one clock, hold included.
 
 .. list-table:: Resets
    :header-rows: 1

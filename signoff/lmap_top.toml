@@ -136,7 +136,7 @@ what = "unread_input"
 names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_arprot", "axi_awprot", "axi_wdata[8]", "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
 reason = "registers are 32-bit and word aligned, protection is not decoded, and no register holds more than the low byte of a write"
 
-# crossings between the clocks that the SDC does not time together
+# crossings between clocks and from asynchronous inputs
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -154,17 +154,26 @@ reason = "aresetn is asserted asynchronously and released through the two-flop r
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tap.run_request"]
+modes = ["func", "mbist"]
 reason = "the MBIST start request of the TAP (tck) is held until its acknowledge returns and enters clk through two flops"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_mbist_sequencer.u_request_sync.data_out"]
+modes = ["func", "mbist"]
 reason = "the request as seen on clk returns to tck through two flops as the acknowledge of the handshake"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_mbist_sequencer.done", "u_mbist_sequencer.pass", "u_mbist_sequencer.fail"]
+modes = ["func", "mbist"]
 reason = "MBIST status bits change once per run and stay stable for thousands of tck periods before Capture-DR reads them through two flops on tck"
+
+[[crossing]]
+scheme = "other"
+from = ["u_tap.run_request", "u_mbist_sequencer.u_request_sync.data_out", "u_mbist_sequencer.done", "u_mbist_sequencer.pass", "u_mbist_sequencer.fail"]
+modes = ["shift", "capture"]
+reason = "in scan test tck carries the tester clock in phase with clk, so the SDC times the handshake and the status bits as paths of one clock, hold included"
 
 [[crossing]]
 scheme = "other"

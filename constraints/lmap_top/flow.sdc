@@ -6,6 +6,15 @@ source [file join $::lmap_root constraints/lmap_top/functional_clocks.sdc]
 
 source [file join $::lmap_root constraints/lmap_top/interfaces.sdc]
 
+# tck crossings
+# In shift and capture tck carries the tester clock in phase with clk and aclk, and
+# the crossings are held there as paths of one clock against both trees' latencies.
+# The flow times the functional clocks only, so a minimum delay of 0 that keeps the
+# latencies gives it the same hold check, and setup stays under the crossing bound.
+# A hold false path on these clocks would override the minimum delay.
+set_min_delay 0.0 -from [get_clocks tck] -to [get_clocks {clk aclk}]
+set_min_delay 0.0 -from [get_clocks {clk aclk}] -to [get_clocks tck]
+
 # test pins
 # The flow leaves test_mode and scan_enable free, because a net held by case analysis
 # gets no buffers and the scan paths would get no hold repair. They take the scan

@@ -10,3 +10,9 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_enable]
 
 source [file join $::lmap_root constraints/lmap_top/interfaces.sdc]
+
+# tck crossings
+# Hold is dropped on the crossings, because the edges of tck and of clk or aclk have
+# no fixed relation in the functional modes.
+set_false_path -hold -from [get_clocks tck] -to [get_clocks {clk aclk}]
+set_false_path -hold -from [get_clocks {clk aclk}] -to [get_clocks tck]

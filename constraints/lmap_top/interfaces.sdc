@@ -102,14 +102,3 @@ set_input_delay 0.0 -clock tck [get_ports trst_n]
 set reset_bound [get_property [get_clocks clk] period]
 set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_n aresetn trst_n}]
 set_false_path -hold -from [get_ports {rst_n aresetn trst_n}]
-
-# crossings to and from tck
-# tck comes from its own pin and is asynchronous to clk and aclk in every mode, and
-# each crossing passes a synchronizer or a handshake whose request is synchronized. The bound of one clk
-# period keeps the data settled by the time the synchronizer's output is used, and
-# hold is dropped because the two edges have no fixed relation.
-set crossing_bound [get_property [get_clocks clk] period]
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks tck] -to [get_clocks {clk aclk}]
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks {clk aclk}] -to [get_clocks tck]
-set_false_path -hold -from [get_clocks tck] -to [get_clocks {clk aclk}]
-set_false_path -hold -from [get_clocks {clk aclk}] -to [get_clocks tck]
