@@ -221,6 +221,23 @@ check-reset-domains: $(TOP_EARLY)/lmap_top.v
 	RDC_NETLIST=$(TOP_EARLY)/lmap_top.v sta -no_init -exit checks/reset_domains.tcl > $(TOP_EARLY)/reset_domains.log 2>&1; \
 	  status=$$?; grep -E '^(FAIL|check-reset-domains)' $(TOP_EARLY)/reset_domains.log; exit $$status
 
+# the tck handshake held as one clock in the test modes, and aclk's hold uncertainty,
+# read from the paths of each mode's SDC and the flow's (MODE_ROOT=DIR reads the
+# constraints of another checkout)
+MODE_ROOT ?= .
+MODE_SDCS = func mbist shift capture flow
+.PHONY: check-mode-constraints
+check-mode-constraints: $(TOP_EARLY)/lmap_top.v
+	@status=0; for mode in $(MODE_SDCS); do \
+	  log=$(TOP_EARLY)/mode_constraints_$$mode.log; \
+	  MODE_NAME=$$mode MODE_ROOT=$(MODE_ROOT) MODE_NETLIST=$(TOP_EARLY)/lmap_top.v \
+	    sta -no_init -exit checks/mode_constraints.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^check-mode-constraints: (FAIL|PASS)' $$log || { echo "check-mode-constraints: FAIL $$mode gave no verdict, see $$log"; status=1; }; \
+	  grep -q "^check-mode-constraints: PASS $$mode:" $$log || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "check-mode-constraints: FAIL"; exit 1; fi; \
+	echo "check-mode-constraints: PASS $(MODE_SDCS)"
+
 # the checks of every landing
 .PHONY: ci
 ci:

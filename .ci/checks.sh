@@ -40,6 +40,7 @@ step top-early signoff run signoff/lmap_top.toml --early build/lmap_top_early/lm
 step floorplan make check-floorplan
 step mbist make sim-mbist
 step reset-domains make check-reset-domains
+step mode-constraints make check-mode-constraints
 
 echo
 for name in "${failures[@]}"; do
