@@ -210,9 +210,12 @@ Clocks, resets and modes
 coincide with every other rising edge of ``clk`` at the pins. The two are
 timed as one synchronous pair, and the ``aclk`` tree is built to the
 insertion delay of the ``clk`` tree at the registers that exchange data.
-``tck`` is asynchronous to both. Each crossing to or from ``tck`` goes
-through a two-flop synchronizer (``lmap_sync``) or a handshake whose request
-is synchronized, and is bounded by ``set_max_delay`` of one ``clk`` period.
+``tck`` is asynchronous to both in the functional modes. Each crossing to or
+from ``tck`` goes through a two-flop synchronizer (``lmap_sync``) or a
+handshake whose request is synchronized, and is bounded there by
+``set_max_delay`` of one ``clk`` period with no hold check. In shift and
+capture the three clocks carry the test clock in phase, and the crossings
+are timed as paths of one clock, hold included.
 
 .. list-table:: Resets
    :header-rows: 1
@@ -729,10 +732,10 @@ Timing budgets
 Port budgets
 ~~~~~~~~~~~~
 
-Port delays count from the mean clock arrival at the port registers. Setup
-uncertainty is 225 ps on ``clk`` and 450 ps on ``aclk``, and hold
-uncertainty 50 ps. The minimum input and output delay is 0. Ports are driven
-by sg13g2_buf_4 and load 20 fF.
+Port delays count from the mean clock arrival at the port registers. Clock
+uncertainty on ``clk`` is 225 ps for setup and 50 ps for hold, and on
+``aclk`` 450 ps for both. The minimum input and output delay is 0. Ports are
+driven by sg13g2_buf_4 and load 20 fF.
 
 .. list-table:: Port budgets
    :header-rows: 1
