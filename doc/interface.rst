@@ -211,7 +211,8 @@ a 16-bit bus belong to lane or partition k.
      - in
      - 1
      -
-     - test clock, 100 ns, asynchronous to ``clk`` and ``aclk``
+     - test clock, 100 ns, asynchronous to ``clk`` and ``aclk`` in the
+       functional modes and in phase with them in scan test
    * - ``trst_n``
      - in
      - 1
