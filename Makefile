@@ -246,7 +246,7 @@ ci:
 # every level to GDS, then signoff (the partition first, since the top's levels check
 # reads its run), the views, which take signoff's extraction, and the project's own
 # checks; each step runs even if one before failed
-OWN_CHECKS = check-channels check-clock check-flat-timing check-current-density check-tm2-spacing \
+OWN_CHECKS = check-mode-constraints check-channels check-clock check-flat-timing check-current-density check-tm2-spacing \
   sim-four-state sim-four-state-netlist sim-scan-shift sim-mbist sim-mbist-netlist check-mutant-equiv ir-workload
 SIGNOFF_JOBS ?= 8
 .PHONY: signoff
