@@ -2322,6 +2322,8 @@ module lmap_tb;
   task automatic test_mbist();
     logic [63:0] captured;
     logic [9:0] value;
+    int reset_fall [7] = '{3, 3, 3, 4, 4, 4, 4};
+    int reset_rise [7] = '{7, 8, 9, 7, 8, 9, 10};
     u_tap.logic_reset();
     u_tap.data(64'h5a, 8, captured);
     if (captured[7:0] !== 8'hb4)
@@ -2365,6 +2367,27 @@ module lmap_tb;
     tap_status(value);
     if (value !== 10'd0)
       fail($sformatf("rst_n alone started a run: MBIST_STATUS over the TAP %b", value));
+
+    // rst_n in the first clk cycles of the start handshake, counted in clk edges from the edge leaving Update-DR
+    u_tap.instruction(4'h8);
+    for (int i = 0; i < 7; i++) begin
+      longint update_edge;
+      logic [31:0] data;
+      fork
+        u_tap.data(64'd1, 1, captured);
+        begin
+          @(posedge tck iff u_tap.leaving_update_dr);
+          update_edge = cycle;
+          repeat (reset_fall[i]) @(posedge clk);
+          core_reset(reset_rise[i] - reset_fall[i], 1'b0);
+        end
+      join
+      wait_cycle(update_edge + 3800);
+      reg_read(mbist_status, data);
+      if (data !== 32'd0)
+        fail($sformatf("rst_n from %0d to %0d cycles after the edge leaving Update-DR: MBIST_STATUS %08h, expected 0",
+                       reset_fall[i], reset_rise[i], data));
+    end
     bist_run("second run");
 
     // the stores serve traffic again after the runs

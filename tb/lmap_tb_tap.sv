@@ -31,8 +31,10 @@ module lmap_tb_tap (
 
   tap_state_t state = test_logic_reset;
   logic entering_update_dr;
+  logic leaving_update_dr;
 
   assign entering_update_dr = (state == exit1_dr || state == exit2_dr) && jtag_tms;
+  assign leaving_update_dr = state == update_dr;
 
   function automatic tap_state_t next_state(input tap_state_t now, input logic tms);
     case (now)
