@@ -75,17 +75,35 @@ proc eco_insert {cell net loads name} {
   return $inst
 }
 
-# slew at the stores' pins at the slow corner
-set bist_enable [eco_net u_map_store.u_macro/A_BIST_EN]
-eco_insert sg13g2_buf_4 $bist_enable \
-  {u_map_store.u_macro/A_BIST_EN u_map_store.u_macro/B_BIST_EN} eco_slew
-foreach pin {u_demap_store.u_macro/A_MEN u_demap_store.u_macro/B_MEN} {
-  set net [eco_net $pin]
-  set loads [lmap load [get_pins -of_objects [get_nets $net] -filter "direction==input"] { get_full_name $load }]
-  eco_insert sg13g2_dlygate4sd1_1 $net $loads eco_slew
+# slew at the slow corner
+# The flow leaves some weak drivers on the stores' pins over the macro's
+# transition limit. Each net with a violating load gets a buffer beside the
+# loads.
+proc eco_slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[string match "*(VIOLATED)*" $line]} {
+      lappend pins [lindex $line 0]
+    }
+  }
+  return [lsort -unique $pins]
 }
-set driver [get_cells -of_objects [get_pins -of_objects [get_nets [eco_net u_demap_store.u_macro/B_BIST_ADDR[5]]] -filter "direction==output"]]
-eco_resize [get_full_name $driver] sg13g2_buf_4
+
+set groups {}
+foreach pin [eco_slew_violators] {
+  dict lappend groups [eco_net $pin] $pin
+}
+utl::info FLW 854 "slew: [dict size $groups] nets over the limit"
+dict for {net loads} $groups {
+  eco_insert sg13g2_buf_4 $net $loads eco_slew
+}
+set remaining [eco_slew_violators]
+if {[llength $remaining]} {
+  utl::error FLW 855 "slew still over the limit at $remaining"
+}
 
 # delay cells, their delay at the fast corner and their cost at the slow one;
 # a plain buffer serves where setup leaves no room for the smallest delay cell
