@@ -1540,6 +1540,7 @@ module lmap_tb;
     park_lanes();
     check_counters(1);
     rate_change_sweep();
+    restart_placements();
   endtask
 
   // The distributor visits entry 12k + n in slot 13k + 1 + n of its 52-cycle round, which starts a fixed
@@ -1689,6 +1690,383 @@ module lmap_tb;
     reg_write(12'(4 * index), 32'h0);
     g_part[sweep_part].u_lane.blank = 1'b0;
     park_lanes();
+  endtask
+
+  // A rate change drops a running channel's enable for one cycle x, and each placement below has an item of
+  // the old stream in the receive path then: (a) the channel's next carry due in x + 1, (b) an information
+  // byte on the top's sdh_in in x - 3, (c) the byte that holds S on the top's sdh_in in x - 8, whose event
+  // leaves the partition in x - 2. The slot of entry 12k + n lies at round_start + 13k + 1 + n, the earlier
+  // cycle of the pair that find_round gives, since the slot pointer keeps its phase to aclk. The entry is on
+  // the configuration port one cycle later, and the shadow's outputs drop the enable three cycles after that.
+  // A write whose response rises at edge b is sent in the first slot after b.
+  localparam int restart_part = 0;
+  localparam int slot_to_drop = 4;
+  localparam int restart_bytes = 160;
+
+  longint     restart_watch_cycle = 0;
+  longint     dropped_at [12];
+  longint     watch_carry [12][2];
+  logic [7:0] restart_data [12][restart_bytes];
+  longint     restart_carry [12][restart_bytes];
+  int         restart_count [12];
+
+  initial
+    for (int c = 0; c < 12; c++) begin
+      dropped_at[c] = -1;
+      watch_carry[c] = '{-1, -1};
+      restart_count[c] = 0;
+    end
+
+  // carries of the partition's channels, from the byte on the top's trib_out pins 6 + wait cycles later,
+  // and the bytes of each restarted channel whose carry follows its drop
+  always @(posedge clk) begin
+    restart_watch_cycle++;
+    if (trib_out_valid[restart_part] === 1'b1 && trib_out_channel[4*restart_part +: 4] < 12) begin
+      int channel;
+      int wait_cycles;
+      longint carry;
+      channel = int'(trib_out_channel[4*restart_part +: 4]);
+      wait_cycles = int'(trib_out_wait[4*restart_part +: 4]);
+      carry = restart_watch_cycle - 1 - 6 - wait_cycles;
+      watch_carry[channel][1] = watch_carry[channel][0];
+      watch_carry[channel][0] = (wait_cycles < 15) ? carry : -1;
+      if (dropped_at[channel] >= 0 && carry > dropped_at[channel] && restart_count[channel] < restart_bytes) begin
+        restart_data[channel][restart_count[channel]] = trib_out_data[8*restart_part +: 8];
+        restart_carry[channel][restart_count[channel]] = (wait_cycles < 15) ? carry : -1;
+        restart_count[channel]++;
+      end
+    end
+  end
+
+  function automatic longint next_drop(input int channel, input longint after);
+    longint x;
+    x = round_start + 13 * restart_part + 1 + channel + slot_to_drop;
+    if (x < after)
+      x += (after - x + 51) / 52 * 52;
+    return x;
+  endfunction
+
+  // the response rises at an aclk edge 8 or 9 cycles before the drop, 4 cycles after the write starts
+  function automatic longint response_edge(input longint x);
+    return (x % 2 == 0) ? x - 9 : x - 8;
+  endfunction
+
+  // a DS3 carry may fall in a window, going by the channel's last carry and intervals of 23 or 24 cycles
+  function automatic bit carry_near(input int channel, input longint from, input longint to);
+    longint last;
+    last = watch_carry[channel][0];
+    if (last < 0)
+      return 1;
+    for (int k = 1; k <= 3; k++)
+      if (last + 24 * k >= from && last + 23 * k <= to)
+        return 1;
+    return 0;
+  endfunction
+
+  // first carry of each interval counted from an empty accumulator at the nominal increment
+  function automatic longint nominal_carry(input logic [1:0] rate, input int j);
+    longint increment;
+    increment = (rate == 2'd1) ? 64'd8669748 : 64'd11285203;
+    return (longint'(j) * (64'd1 << 28) + increment - 1) / increment;
+  endfunction
+
+  task automatic restart_at(input int channel, input longint x, input int lead = 0, input int byte_index = -1);
+    logic [1:0] response;
+    longint b;
+    int index;
+    real r;
+    index = 12 * restart_part + channel;
+    b = response_edge(x);
+    lane_ignore[restart_part][channel] = 1'b1;
+    source_enable[restart_part][channel] = 1'b0;
+    config_word[index] = 3'b011;
+    start_at(b - 4);
+    u_axi.write(12'(4 * index), 32'h3, 4'hf, 0, response, 1);
+    if (response_rose != b)
+      fail($sformatf("write to CHANNEL_CONFIG[%0d] answered in cycle %0d, meant for %0d", index, response_rose, b));
+    if (cycle >= x - 1)
+      fail($sformatf("write to CHANNEL_CONFIG[%0d] for the drop in cycle %0d ends in cycle %0d", index, x, cycle));
+
+    // the lane relays the old stream up to cycle x - 1, and the checkers start afresh
+    wait_cycle(x - 1);
+    if (byte_index >= 0
+        && (g_part[restart_part].u_lane.relay_history[int'((x - lead) % 16)].channel != channel
+            || g_part[restart_part].u_lane.relay_history[int'((x - lead) % 16)].index != 9'(byte_index)))
+      fail($sformatf("partition %0d channel %0d: sdh_in in cycle %0d carries no container byte %0d of the channel",
+                     restart_part, channel, x - lead, byte_index));
+    lane_restart[restart_part][channel] = 1'b1;
+    realign[restart_part][channel] = 1'b1;
+    restart_count[channel] = 0;
+    dropped_at[channel] = x;
+    clk_edge();
+    lane_restart[restart_part][channel] = 1'b0;
+    realign[restart_part][channel] = 1'b0;
+    lane_rate[restart_part][2*channel +: 2] = 2'd1;
+    clk_edge(20);
+    lane_ignore[restart_part][channel] = 1'b0;
+
+    // the map store reaches its threshold just before a row 1
+    r = g_part[0].u_trib.bit_rate(2'd1) * (1.0 + ppm[restart_part][channel] * 1.0e-6) / (8.0 * 8000.0 * frame_cycles);
+    set_start(restart_part, channel, start_byte(restart_part, channel, cycle + 1200) - longint'(33 / r) - 10);
+    source_enable[restart_part][channel] = 1'b1;
+  endtask
+
+  // placement a: the drop 23 cycles after a carry that ends a 23-cycle interval, so that the next carry is due
+  // in x + 1; the carry is seen on trib_out before the write starts
+  task automatic place_at_carry(input logic [11:0] candidates, output int channel);
+    longint deadline;
+    channel = -1;
+    deadline = cycle + frame_cycles;
+    while (channel < 0 && cycle < deadline) begin
+      clk_edge();
+      for (int n = 0; n < channels && channel < 0; n++)
+        if (candidates[n]) begin
+          longint x;
+          x = next_drop(n, cycle + 1);
+          if (response_edge(x) - 5 == cycle && watch_carry[n][0] == x - 23 && watch_carry[n][1] == x - 46) begin
+            channel = n;
+            $display("bench: partition %0d channel %0d drops in cycle %0d, carries in %0d and %0d", restart_part, n,
+                     x, x - 46, x - 23);
+            restart_at(n, x);
+          end
+        end
+    end
+    if (channel < 0)
+      fail($sformatf("no drop of partition %0d found 23 cycles after a 23-cycle carry interval", restart_part));
+  endtask
+
+  // The receive path decodes a byte at the rate that it sees in that cycle, which after the drop is the new
+  // one, so the byte of placement b holds eight information bits at either rate.
+  function automatic bit whole_information(input int q);
+    logic [7:0] info [2];
+    logic [7:0] control1;
+    logic [7:0] control2;
+    logic [7:0] opportunity1;
+    logic [7:0] opportunity2;
+    for (int rate = 0; rate < 2; rate++)
+      g_part[restart_part].u_lane.byte_kind(2'(rate), (q / 84) % 9, q % 84, info[rate], control1, control2,
+                                            opportunity1, opportunity2);
+    return info[0] == 8'hff && info[1] == 8'hff;
+  endfunction
+
+  // placements b and c: a container byte of the old stream on the top's sdh_in a chosen number of cycles
+  // before the drop, with no carry of the channel due near the drop (b) or in x + 1 (c)
+  task automatic place_at_byte(input logic [11:0] candidates, input bit opportunity, output int channel);
+    longint after;
+    int lead;
+    lead = opportunity ? 8 : 3;
+    after = cycle + 40;
+    channel = -1;
+    while (channel < 0) begin
+      longint frame;
+      longint best;
+      int pick;
+      int byte_index;
+      frame = g_part[restart_part].u_lane.frame_request;
+      best = -1;
+      pick = -1;
+      byte_index = -1;
+      for (int n = 0; n < channels; n++)
+        if (candidates[n])
+          for (int q = 0; q < 4 * 756; q++) begin
+            longint x;
+            int b;
+            b = q % 84;
+            if (opportunity ? b != 57 : !whole_information(q))
+              continue;
+            x = g_part[restart_part].u_lane.container_request(frame, n, q) + 11 + lead;
+            if (x >= after && x == next_drop(n, x) && (best < 0 || x < best)) begin
+              best = x;
+              pick = n;
+              byte_index = b;
+            end
+          end
+      if (best < 0) begin
+        fail($sformatf("no drop of partition %0d found %0d cycles after a container byte of kind %0d", restart_part,
+                       lead, opportunity));
+        return;
+      end
+      wait_cycle(response_edge(best) - 5);
+      if (opportunity ? carry_near(pick, best + 1, best + 1) : carry_near(pick, best - 3, best + 3)) begin
+        after = best + 1;
+        continue;
+      end
+      channel = pick;
+      $display("bench: partition %0d channel %0d drops in cycle %0d, container byte %0d on sdh_in in %0d",
+               restart_part, pick, best, byte_index, best - lead);
+      restart_at(pick, best, lead, byte_index);
+    end
+  endtask
+
+  // The restarted channel's output must begin with the first bit of its first container, all its carries
+  // must follow that container's start byte, and up to the first event after the NCO starts they must fall
+  // where the nominal increment puts them from an empty accumulator.
+  task automatic judge_restart(input int channel, input string placement);
+    longint first;
+    longint start;
+    longint bound;
+    longint origin;
+    int early;
+    int wrong;
+    int checked;
+    bit nominal;
+    string name;
+    name = $sformatf("partition %0d channel %0d (%s)", restart_part, channel, placement);
+    first = g_part[restart_part].u_lane.first_byte[channel];
+    start = g_part[restart_part].u_lane.first_start_relay[channel];
+    if (first < 0 || start < 0) begin
+      fail($sformatf("%s: no container after the drop in cycle %0d", name, dropped_at[channel]));
+      return;
+    end
+    if (restart_count[channel] < restart_bytes)
+      fail($sformatf("%s: %0d bytes out after the drop, expected %0d", name, restart_count[channel], restart_bytes));
+
+    // nothing before the new container
+    early = 0;
+    for (int i = 0; i < restart_count[channel]; i++)
+      if (restart_carry[channel][i] >= 0 && restart_carry[channel][i] <= start)
+        early++;
+    if (early > 0)
+      fail($sformatf("%s: %0d bytes carried after the drop in cycle %0d before the start byte on sdh_in in %0d",
+                     name, early, dropped_at[channel], start));
+
+    // the output against the tributary from the first container bit
+    wrong = -1;
+    for (int i = 0; i < restart_count[channel] && wrong < 0; i++)
+      if (restart_data[channel][i] != g_part[restart_part].u_trib.stream_byte(channel, 8 * (first + i)))
+        wrong = i;
+    if (wrong >= 0) begin
+      int shift;
+      string rest;
+      shift = 1000;
+      for (int k = -24; k <= 24 && shift == 1000; k++) begin
+        bit match;
+        match = restart_count[channel] > wrong + 8;
+        for (int i = wrong + 1; i < restart_count[channel] && match; i++)
+          if (restart_data[channel][i] != g_part[restart_part].u_trib.stream_byte(channel, 8 * (first + i) + k))
+            match = 0;
+        if (match)
+          shift = k;
+      end
+      if (shift == 1000)
+        rest = "fit no shift of up to 24 bits";
+      else if (shift == 0)
+        rest = "are in place";
+      else if (shift < 0)
+        rest = $sformatf("lie %0d bits late", -shift);
+      else
+        rest = $sformatf("lie %0d bits early", shift);
+      fail($sformatf("%s: output byte %0d after the drop is %02h, the first container puts %02h there, and the bytes after it %s",
+                     name, wrong, restart_data[channel][wrong],
+                     g_part[restart_part].u_trib.stream_byte(channel, 8 * (first + wrong)), rest));
+    end
+
+    // carries at the nominal increment until the first event after the NCO starts
+    origin = -1;
+    bound = -1;
+    checked = 0;
+    nominal = 1;
+    for (int i = 0; i < restart_count[channel] && nominal; i++) begin
+      longint carry;
+      carry = restart_carry[channel][i];
+      if (carry >= 0 && carry <= start)
+        continue;
+      if (carry < 0)
+        break;
+      // An S byte on the top's sdh_in in cycle t has its event in t + 6, and the increment cannot change
+      // before the update that follows it.
+      if (origin < 0) begin
+        origin = carry - nominal_carry(2'd1, 1);
+        for (int k = 0; k < g_part[restart_part].u_lane.opportunity_relay_count[channel] && bound < 0; k++)
+          if (g_part[restart_part].u_lane.opportunity_relays[channel][k] + 6 > origin)
+            bound = g_part[restart_part].u_lane.opportunity_relays[channel][k] + 8;
+      end
+      if (bound >= 0 && carry > bound)
+        break;
+      if (carry != origin + nominal_carry(2'd1, checked + 1)) begin
+        fail($sformatf("%s: carry %0d after the NCO start is in cycle %0d, the nominal increment puts it in %0d", name,
+                       checked + 1, carry, origin + nominal_carry(2'd1, checked + 1)));
+        nominal = 0;
+      end else begin
+        checked++;
+      end
+    end
+    if (nominal && checked < 64)
+      fail($sformatf("%s: %0d carries before the first event after the NCO start, expected at least 64", name, checked));
+    $display("bench: %s restarted at E3, %0d bytes from the first container bit, %0d carries at the nominal increment from the NCO start",
+             name, restart_count[channel], checked);
+  endtask
+
+  // Three running DS3 channels of one partition each change to E3 at one of the placements, while the other
+  // channels keep running. An S byte meets a drop of its channel only in one cycle of 52, so the parked lane
+  // starts again in the cycle that brings the first S byte after the channels are aligned onto a drop.
+  localparam int lane_slots = 9720;
+
+  task automatic restart_placements();
+    logic [11:0] candidates;
+    longint frame;
+    longint deadline;
+    longint planned;
+    int reserved;
+    int delay;
+    int placed [3];
+    string placement [3] = '{"carry due after the drop", "information byte", "S byte"};
+    bit done;
+    for (int c = 0; c < registers; c++)
+      config_word[c] = (c / 12 == restart_part) ? 3'b001 : 3'b000;
+    configure();
+
+    // the first request comes at the first edge at which the lane's accumulator passes a frame
+    frame = cycle + (frame_cycles - g_part[restart_part].u_lane.accumulator + lane_slots - 1) / lane_slots;
+    planned = -1;
+    reserved = -1;
+    delay = 0;
+    for (int n = 0; n < channels; n++)
+      for (int q = 84 * 9 + 57; q < 84 * 27; q += 84) begin
+        longint x;
+        x = g_part[restart_part].u_lane.container_request(frame, n, q) + 19;
+        if (x >= frame + frame_cycles + 5000 && (planned < 0 || next_drop(n, x) < planned)) begin
+          planned = next_drop(n, x);
+          reserved = n;
+          delay = int'(planned - x);
+        end
+      end
+    clk_edge(delay);
+    lane_run[restart_part] = 1'b1;
+    trib_checking[restart_part] = 1'b1;
+    while (g_part[restart_part].u_lane.frame_request < frame + delay)
+      clk_edge();
+    if (g_part[restart_part].u_lane.frame_request != frame + delay)
+      fail($sformatf("lane %0d starts its frame in cycle %0d, planned for %0d", restart_part,
+                     g_part[restart_part].u_lane.frame_request, frame + delay));
+    schedule_sources();
+    wait_aligned(16, 5 * frame_cycles);
+
+    candidates = '1;
+    candidates[reserved] = 1'b0;
+    place_at_carry(candidates, placed[0]);
+    if (placed[0] >= 0)
+      candidates[placed[0]] = 1'b0;
+    place_at_byte(candidates, 1'b0, placed[1]);
+    if (placed[1] >= 0)
+      candidates[placed[1]] = 1'b0;
+    candidates[reserved] = 1'b1;
+    place_at_byte(candidates, 1'b1, placed[2]);
+
+    deadline = cycle + 3 * frame_cycles;
+    do begin
+      clk_edge(256);
+      done = 1;
+      for (int i = 0; i < 3; i++)
+        if (placed[i] >= 0 && restart_count[placed[i]] < restart_bytes)
+          done = 0;
+    end while (!done && cycle < deadline);
+    for (int i = 0; i < 3; i++)
+      if (placed[i] >= 0)
+        judge_restart(placed[i], placement[i]);
+    for (int c = 0; c < channels; c++)
+      dropped_at[c] = -1;
+    wait_aligned(48, frame_cycles);
   endtask
 
   // MAP_JUSTIFICATION[0] against the map events of DS3 channel 0 of partition 0. An event leaves the

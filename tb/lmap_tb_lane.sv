@@ -144,6 +144,18 @@ module lmap_tb_lane (
   latch_t latches [$];
   int     rx_bits [12];
 
+  // Payload bytes put on sdh_in, by the cycle in which they are on the pins: those of the last 16 cycles, and
+  // for each channel since its restart the first start byte and the first 16 bytes that hold S.
+  typedef struct {
+    int         channel;
+    logic [8:0] index;
+  } relay_t;
+
+  relay_t relay_history [16];
+  longint first_start_relay [12];
+  longint opportunity_relays [12][16];
+  int     opportunity_relay_count [12];
+
   // received lane of empty containers, with start marks where the bench places them
   logic   blank = 1'b0;
   longint start_marks [$];
@@ -327,6 +339,8 @@ module lmap_tb_lane (
     rx_c1_ones[channel] = 0;
     rx_c2_ones[channel] = 0;
     rx_bits[channel] = 0;
+    first_start_relay[channel] = -1;
+    opportunity_relay_count[channel] = 0;
     for (int k = pending.size() - 1; k >= 0; k--)
       if (pending[k].channel == channel)
         pending.delete(k);
@@ -591,6 +605,8 @@ module lmap_tb_lane (
     end
     if (opportunity1 != 8'h00 || opportunity2 != 8'h00) begin
       latch_t item;
+      if (opportunity_relay_count[channel] < 16)
+        opportunity_relays[channel][opportunity_relay_count[channel]++] = cycle;
       item.at = cycle;
       item.channel = channel;
       item.written = rx_bits[channel];
@@ -657,6 +673,7 @@ module lmap_tb_lane (
     sdh_in_frame = 1'b0;
     sdh_in_data = 8'h00;
     for (int k = 0; k < 16; k++) begin
+      relay_history[k].channel = -1;
       request_history[k] = 1'b0;
       expect_history[k] = 1'b1;
       accumulator_history[k] = 0;
@@ -690,6 +707,8 @@ module lmap_tb_lane (
       rx_c1_count[c] = 0;
       rx_c2_count[c] = 0;
       rx_bits[c] = 0;
+      first_start_relay[c] = -1;
+      opportunity_relay_count[c] = 0;
       flip1[c] = '0;
       flip2[c] = '0;
       for (int k = 0; k < ring; k++) begin
@@ -740,6 +759,7 @@ module lmap_tb_lane (
     sdh_in_start <= 1'b0;
     sdh_in_frame <= 1'b0;
     sdh_in_data <= 8'h00;
+    relay_history[int'(cycle % 16)].channel = -1;
     if (requested) begin
       int channel;
       logic [7:0] data;
@@ -802,6 +822,11 @@ module lmap_tb_lane (
         sdh_in_start <= sent_start;
         sdh_in_frame <= frame_history[int'(request % 16)];
         sdh_in_data <= sent;
+        if (sent_payload) begin
+          relay_history[int'(cycle % 16)] = '{channel, item.index};
+          if (sent_start && first_start_relay[channel] < 0)
+            first_start_relay[channel] = cycle;
+        end
         if (measure)
           in_cycles++;
       end
