@@ -1923,12 +1923,16 @@ module lmap_tb;
 
     // nothing before the new container
     early = 0;
+    origin = -1;
     for (int i = 0; i < restart_count[channel]; i++)
-      if (restart_carry[channel][i] >= 0 && restart_carry[channel][i] <= start)
+      if (restart_carry[channel][i] >= 0 && restart_carry[channel][i] <= start) begin
+        if (early == 0)
+          origin = restart_carry[channel][i];
         early++;
+      end
     if (early > 0)
-      fail($sformatf("%s: %0d bytes carried after the drop in cycle %0d before the start byte on sdh_in in %0d",
-                     name, early, dropped_at[channel], start));
+      fail($sformatf("%s: carry in cycle %0d after the drop in cycle %0d, before the first start byte on sdh_in in %0d (%0d in all)",
+                     name, origin, dropped_at[channel], start, early));
 
     // the output against the tributary from the first container bit
     wrong = -1;
