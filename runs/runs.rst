@@ -152,6 +152,26 @@ utilization. A dash marks a figure the stage does not give.
      - 0 (KLayout)
      - -
      - 52.7%
+   * - receive restart RTL, from synthesis, routed
+     - 941f8f6
+     - 6_final
+     - +0.15 (worst slack)
+     - 0
+     - -
+     - 0
+     - 0
+     - -
+     - -
+   * - ECO with the slew edit made general, signoff
+     - 582e66e
+     - signoff
+     - +0.153
+     - 0
+     - +0.029 (fast)
+     - -
+     - 0 (KLayout)
+     - 24,406
+     - 53.1%
 
 .. list-table:: Top ``lmap_top``
    :header-rows: 1
@@ -406,6 +426,36 @@ utilization. A dash marks a figure the stage does not give.
      - 0 (KLayout)
      - -
      - -
+   * - test-mode crossings and aclk hold in the flow, global route
+     - 582e66e
+     - 5_1_grt
+     - +0.04 (worst slack)
+     - 0
+     - +0.051
+     - 0
+     - -
+     - -
+     - -
+   * - the same, routed
+     - 582e66e
+     - 6_final
+     - -0.38 (worst slack)
+     - -0.74
+     - -
+     - 0
+     - 0
+     - -
+     - -
+   * - two-round ECO, signoff
+     - 582e66e
+     - signoff
+     - +0.107
+     - 0
+     - +0.051
+     - -
+     - 0 (KLayout)
+     - 23,472
+     - -
 
 Records of the runs that decided something:
 
@@ -426,3 +476,4 @@ Records of the runs that decided something:
 - ``mbist_netlist.rst``: the memory BIST on the final netlists with a fault in each macro, and back-annotated at slow and fast.
 - ``signoff_fifth_pass.rst``: the clean-checkout ``make signoff`` of 483a40c, the reset-pulse bench that meets the partition's mutant bar, and both levels' ``SIGNOFF PASS`` (release 1.1).
 - ``partition_views.rst``: the partition's timing views written with on-chip variation, the reset budget without delay cells, the verification build of both levels and the views against flat timing pin by pin.
+- ``signoff_sixth_pass.rst``: the receive restart and MBIST request faults, the test-mode crossings and ``aclk``'s hold uncertainty, the partition ECO's slew edit, and both levels rebuilt and signed off.

@@ -4,33 +4,33 @@ lmap_part,bench_sdh_in_pct,58.466
 lmap_part,bench_sdh_out_pct,58.466
 lmap_part,bench_trib_in_pct,50.454
 lmap_part,bench_trib_out_pct,50.514
-lmap_part,cell_area_um2,437430
+lmap_part,cell_area_um2,439577
 lmap_part,core_area_um2,1.19136e+06
 lmap_part,die_area_um2,1.20629e+06
 lmap_part,excepted_endpoints,0
 lmap_part,exceptions,6
-lmap_part,hold_slack_ns,0.011165
+lmap_part,hold_slack_ns,0.029361
 lmap_part,period_ns,7.518
-lmap_part,power_mw,47.1792
-lmap_part,setup_slack_ns,0.118508
-lmap_part,synth_cells,20814
+lmap_part,power_mw,47.3265
+lmap_part,setup_slack_ns,0.153207
+lmap_part,synth_cells,21167
 lmap_part,timed_endpoints,44604
-lmap_part,wire_length_um,1.11664e+06
+lmap_part,wire_length_um,1.12693e+06
 lmap_top,bench_cycles,54585
 lmap_top,bench_sdh_in_pct,58.466
 lmap_top,bench_sdh_out_pct,58.466
 lmap_top,bench_trib_in_pct,50.454
 lmap_top,bench_trib_out_pct,50.514
-lmap_top,cell_area_um2,536758
+lmap_top,cell_area_um2,547348
 lmap_top,core_area_um2,6.09617e+06
 lmap_top,die_area_um2,6.12858e+06
-lmap_top,excepted_endpoints,17912
+lmap_top,excepted_endpoints,17908
 lmap_top,exceptions,12
-lmap_top,hold_slack_ns,0.044266
+lmap_top,hold_slack_ns,0.051107
 lmap_top,max_delays_ns,47.518
 lmap_top,period_ns,7.518
-lmap_top,power_mw,214.844
-lmap_top,setup_slack_ns,0.242907
-lmap_top,synth_cells,16028
-lmap_top,timed_endpoints,56440
-lmap_top,wire_length_um,1.92119e+06
+lmap_top,power_mw,214.654
+lmap_top,setup_slack_ns,0.106515
+lmap_top,synth_cells,16042
+lmap_top,timed_endpoints,56462
+lmap_top,wire_length_um,1.99341e+06
