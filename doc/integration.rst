@@ -665,9 +665,12 @@ largest clock tree path is taken off its slack there.
 The tolerance is 10 ps. It covers the partition's own hold inside the top,
 which reads 4 to 6 ps worse in flat timing than alone (the top's side of a
 pin moves the partition's flops' clock arrivals by that much), 2 ps for the
-linear interpolation of the check tables between their transitions, and 2
-ps for the four-digit path reports from which the two adjustments are
-taken.
+linear interpolation of the check tables between their transitions up to
+1.0 ns, and 2 ps for the four-digit path reports from which the two
+adjustments are taken. The tables have no point between 1.0 and 1.5 ns,
+where the arc bends, and interpolation there reads a setup arc up to 9 ps
+short (9.2 ps at 1.264 ns on ``trib_in_data[6]`` at the slow corner), so a
+pin driven that slowly can exceed the tolerance.
 
 Partition pin budgets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -980,11 +983,13 @@ The open items of ``signoff/pending``, each with its figure:
   simulations, not by the bench
 - ``sim-mbist-sdf``, no timing check evaluated in the back-annotated BIST runs
 - ``check-flat-timing``, the partition's views against flat timing: on
-  the routed top of the verification build (run record "Partition timing
-  views"), the setup through ``u_part3/evt_map_channel[3]`` at the slow
-  corner is 10.1 to 10.2 ps more optimistic than flat timing in the four
-  modes, against the tolerance of 10 ps. That clock-to-output arc drives a
-  top net with a 1.63 ns transition. Every other pin is within 6.9 ps.
+  the layout of the sixth signoff pass (run record "Sixth signoff pass"),
+  the setup through ``u_part3/trib_in_data[6]`` and
+  ``u_part0/bist_command[1]`` at the slow corner is 11.2 and 10.2 ps more
+  optimistic than flat timing in the four modes, against the tolerance of
+  10 ps. Both pins see transitions of 1.24 to 1.26 ns, where the check
+  tables interpolate between 1.0 and 1.5 ns. Every other pin is within
+  8.7 ps.
 
 The event outputs' rule after a reset is checked through the justification
 counters, so no pin shows a spurious event of kind 0, one on channels 12 to

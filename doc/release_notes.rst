@@ -4,14 +4,35 @@ Release notes
 Release 1.2 (in preparation)
 ----------------------------
 
-Release 1.2 is not yet released. Its figures will come from one
-uninterrupted clean-checkout ``make signoff`` of the released commit, which
-has not been made. A verification build of the changes below, from an empty
-build folder, ended ``SIGNOFF PASS`` at both levels (run record "Partition
-timing views").
+Release 1.2 is not yet released. The layouts on main come from the sixth
+signoff pass (run record "Sixth signoff pass"), which rebuilt both levels
+from an empty build folder, stage by stage in the order of ``make signoff``,
+and ended ``SIGNOFF PASS`` at both levels at commit f799370. The release run,
+one uninterrupted clean-checkout ``make signoff`` of the released commit,
+has not been made.
 
 What changes since release 1.1:
 
+* A rate change of a running channel drops its enable for one ``clk``
+  cycle. Every receive stage that holds a channel's byte, event or carry now
+  drops it while the channel's enable is low, so nothing of the old stream
+  reaches the restarted channel. Before, a carry due in the cycle after the
+  drop, an information byte in the positioned-byte register or an event in
+  the phase detector's pipeline crossed into it. ``+test=registers`` tests
+  the three placements.
+* The MBIST start request rises at the rising edge of ``tck`` that leaves
+  Update-DR. It rose one ``tck`` period later, and a core reset that ended
+  in between started a whole run after it. ``+test=mbist`` resets the core
+  early in the handshake.
+* In shift and capture the handshake and status between ``tck`` and ``clk``
+  are timed as paths of one clock, hold included. The asynchronous
+  exceptions and crossing entries apply to func and mbist only, and the
+  flow repairs the test modes' hold on these paths.
+* ``aclk`` and the paths between ``clk`` and ``aclk`` carry 0.45 ns of hold
+  uncertainty, as for setup, in place of 0.05 ns. ``make
+  check-mode-constraints`` reads both from each mode's paths.
+* The partition's ECO buffers every net over a slew limit at the slow
+  corner in place of edits at named store pins.
 * The partition's timing views are written one corner a session from
   signoff's extraction of that corner. Their setup and hold arcs are
   measured again under the constraints' 5% on-chip variation, at 13 input
@@ -31,32 +52,35 @@ What changes since release 1.1:
 * ``+test=reset_core`` and ``+test=reset_all`` read every justification
   counter against the reference model after each core reset, so an event
   at the release shows as a count.
+* The interface, desynchronizer and integration documents settle eleven
+  points of timing and reset behaviour that they left open.
 
 .. list-table:: Views against flat timing, worst pin (ns)
    :header-rows: 1
 
    * - side, corner
      - release 1.1
-     - release 1.2 flow, verification build
+     - sixth signoff pass
    * - setup, slow
      - 0.697
-     - 0.010
+     - 0.011
    * - setup, fast
      - 0.292
      - 0.006
    * - hold, slow
      - 0.166
-     - 0.005
+     - 0.003
    * - hold, fast
      - 0.095
-     - 0.002
+     - 0.001
 
-Open: the views' comparison fails on 4 rows, the setup through
-``u_part3/evt_map_channel[3]`` at the slow corner (10.1 to 10.2 ps against
-10 ps); the event outputs' rule is not checked for a spurious event of kind
-0, one on channels 12 to 15, or one after a test-mode ``rst_n`` pulse; the
-MBIST bench run cannot plant a macro fault, and Icarus evaluates no timing
-check in the back-annotated BIST runs.
+Open: the views' comparison fails on 8 rows, the setup through
+``u_part3/trib_in_data[6]`` and ``u_part0/bist_command[1]`` at the slow
+corner (11.2 and 10.2 ps against 10 ps), where the check tables interpolate
+between 1.0 and 1.5 ns; the event outputs' rule is not checked for a
+spurious event of kind 0, one on channels 12 to 15, or one after a
+test-mode ``rst_n`` pulse; the MBIST bench run cannot plant a macro fault,
+and Icarus evaluates no timing check in the back-annotated BIST runs.
 
 Release 1.1 stays buildable from commit 52dd3cf with ``make signoff`` from a
 clean checkout.

@@ -10,65 +10,73 @@ hardened partitions (`lmap_part`, one per STM-4 slot, each with two
 AXI4-Lite register file with 96 justification counters, the configuration
 distributor, an IEEE 1149.1 TAP and the memory BIST sequencer).
 
-![Routed top](runs/pictures/lmap_top_route_small.png)
+![Routed top, sixth signoff pass](runs/pictures/lmap_top_route_sixth_small.png)
 
-This is release 1.1, signed off at both levels: `SIGNOFF PASS` for the
-partition and for the top, also under `signoff run --release`
-(`runs/signoff_fifth_pass.rst`). Its layouts come
-from an uninterrupted clean-checkout `make signoff` of 483a40c (3 h 58 min),
-whose own signoffs ended OPEN on the partition's mutants and, through them,
-the top's levels check. The same build was then signed off again at
-1e50f6d, which adds the test-mode reset pulses to the bench
-(`runs/part_mutants.rst`). Between the two commits only the bench, the
-documents and `signoff/pending` differ; no input of a flow stage changed.
-The final databases of both levels are sha1-identical to those of
-release 1.0. Release notes are in `doc/release_notes.rst`.
+Main is signed off at both levels: `SIGNOFF PASS` for the partition and
+for the top at commit f799370, on layouts rebuilt from an empty build
+folder by the sixth signoff pass (`runs/signoff_sixth_pass.rst`). The
+stages ran by hand in the order of `make signoff`, the partition from
+941f8f6 and its ECO again from 582e66e, the top from 582e66e; no input of a
+flow stage changed after 582e66e. Every project check passed on that
+build except the views' comparison with flat timing, in which 8 rows exceed
+its tolerance of 10 ps by up to 1.2 ps; flat timing itself passes.
 
-Release 1.2 is in preparation on main and is not yet released. The
-partition's timing views are now written with the 5% on-chip variation, at
-13 input transitions and at the top trunk's clock drive, from signoff's
-extraction of each corner. `rst_n`'s removal budget at the partition pins
-is 0 (the top's side at the mean arrival), so the partition's reset
-branches carry no delay cells, and the top's ECO no longer bounds the reset
-path to the partitions. `+test=reset_core` and `+test=reset_all` read every
-justification counter against the reference model after each core reset,
-and `make check-flat-timing` compares the views with flat timing at every
-partition pin. A verification build of these changes from an empty build
-folder (commit e22a649 for the flow, signed off at e973083) ended
-`SIGNOFF PASS` at both levels, and every own check passed except the views'
-comparison, in which 4 rows exceed its tolerance of 10 ps by up to 0.2 ps
-(`runs/partition_views.rst`). The release run, one uninterrupted
-clean-checkout `make signoff` of the commit to be released, has not been
-made; the figures below remain release 1.1's.
+Main holds release 1.2's changes, which are not yet released
+(`doc/release_notes.rst`). The release run, one uninterrupted
+clean-checkout `make signoff` of the released commit, has not been made.
+Release 1.1 (`runs/signoff_fifth_pass.rst`) is the last release and stays
+buildable from 52dd3cf.
+
+Since release 1.1, main mends two faults and two constraints:
+
+- A rate change of a running channel drops its enable for one `clk` cycle,
+  and every receive stage now drops a byte, event or carry of the channel
+  while its enable is low. Before, a carry, an information byte or an S
+  event of the old stream crossed into the restarted channel.
+- The MBIST start request rises at the rising edge of `tck` that leaves
+  Update-DR, so a core reset just after it no longer starts a run.
+- In shift and capture the `tck` handshake and status are timed as paths of
+  one clock with hold; the asynchronous exceptions and waivers apply to
+  func and mbist.
+- `aclk` and the paths between `clk` and `aclk` take 0.45 ns of hold
+  uncertainty.
+
+It also carries release 1.2's earlier changes: the partition's timing views
+with on-chip variation at 13 input transitions, `rst_n`'s removal budget of
+0 at the partition pins, the counters read after each core reset, and the
+views compared with flat timing pin by pin (`runs/partition_views.rst`).
+The partition ECO's store pin edits for the earlier layout are kept in
+`eco/lmap_part_store_pins.tcl`, outside the build; they run at e9728c5.
 
 ## Targets and results
 
-All figures are from the runs of `runs/signoff_fifth_pass.rst` named above:
-the layout and electrical figures from the clean-checkout build of 483a40c,
-signed off at 1e50f6d, and the project checks on that build.
+All figures are from the sixth signoff pass (`runs/signoff_sixth_pass.rst`):
+the layouts built from 941f8f6 (partition) and 582e66e (partition ECO and
+top), signed off at f799370, and the project checks on that build.
 
 | target (specification) | required | measured | run |
 |---|---|---|---|
-| core clock at slow (1.08 V, 125 C), setup | slack >= 0 at 7.518 ns | partition +0.119 ns; top +0.243 ns; flat +0.243 ns | signoff of each level; `make check-flat-timing` |
-| hold at every corner | slack >= 0 | partition +0.011 ns; top +0.044 ns; flat +0.044 ns (fast) | as above |
+| core clock at slow (1.08 V, 125 C), setup | slack >= 0 at 7.518 ns | partition +0.153 ns; top +0.107 ns; flat +0.104 ns | signoff of each level; `make check-flat-timing` |
+| hold at every corner | slack >= 0 | partition +0.029 ns; top +0.051 ns; flat +0.029 ns (fast) | as above |
 | recovery and removal | slack >= 0 | met at both levels and flat | signoff slack; `make check-flat-timing` |
-| AXI 66.5 MHz, TCK 10 MHz, scan shift 25 MHz | slack >= 0 | met in every mode at both levels and flat | signoff slack; `make check-flat-timing` |
+| AXI 66.5 MHz, TCK 10 MHz, scan shift 25 MHz | slack >= 0 | met in every mode at both levels and flat; the `tck` handshake in shift and capture holds by +0.517 ns at fast | signoff slack; `make check-flat-timing` |
+| clock uncertainty | clk 225 ps setup and 50 ps hold; aclk 450 ps | as required; aclk's 450 ps for setup and hold within `aclk` and between `clk` and `aclk` | signoff sdc; `make check-mode-constraints` |
 | port budgets: SDH 3.0 ns, tributary 4.1 ns, AXI4-Lite 7.5 ns | in every functional mode | signoff's sdc, constrained and exceptions pass at both levels | signoff |
-| clock insertion delay, skew | <= 4.6 ns, <= 0.8 ns across levels | insertion 3.604 ns, skew 0.710 ns at slow (0.322 ns at fast) | `make check-clock` |
-| port registers' clock skew, clock slew | <= 0.5 ns; <= 150 ps at typical | top 0.211 ns, 139.3 ps; partition 0.122 ns, 35.6 ps | signoff clocks |
+| clock insertion delay, skew | <= 4.6 ns, <= 0.8 ns across levels | insertion 3.498 ns, skew 0.543 ns at slow | `make check-clock` |
+| port registers' clock skew, clock slew | <= 0.5 ns; <= 150 ps at typical | top 0.250 ns, 99.8 ps; partition 0.113 ns, 26.1 ps | signoff clocks |
 | outline | partition <= 1,230,000 um2, top <= 6,250,000 um2 | 1,206,286 um2 (1,450.56 x 831.60 um, frozen); 6,128,579 um2 (2,991.36 x 2,048.76 um, frozen) | signoff goals |
-| partition utilization | 52% | 52.9% | partition signoff |
+| partition utilization | 52% | 53.1% | partition signoff |
 | channels between partitions | <= 30 um | 29.76 um | `make check-channels` |
-| static IR drop | partition 0.5%, top 1.1% at the workload | partition 0.050% (0.60 mV); top 0.44% (5.28 mV), with the ten taps as sources | signoff ir at each level |
-| straps and vias | < 70% of DC limits at 1.25 x | top 0.594, partition 0.298 of the bound | `make check-current-density` |
-| both levels' drop and straps at the bench's workload | 24 mV together at 1.25 x; < 70% of DC limits | VSS 8.344 mV, VDD 7.739 mV together; worst shape 0.652 of the bound | `make ir-workload` (`doc/results.rst`) |
+| static IR drop | partition 0.5%, top 1.1% at the workload | partition 0.048% (0.58 mV); top 0.44% (5.25 mV), with the ten taps as sources | signoff ir at each level |
+| straps and vias | < 70% of DC limits at 1.25 x | top 0.534, partition 0.331 of the bound | `make check-current-density` |
+| both levels' drop and straps at the bench's workload | 24 mV together at 1.25 x; < 70% of DC limits | VSS 8.168 mV, VDD 7.647 mV together; worst shape 0.599 of the bound | `make ir-workload` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | passes (3,713 shapes) | `make check-tm2-spacing` on the top's GDS |
 | DRC, LVS, antennas | clean | clean at both levels | signoff |
 | tributary throughput | >= 50.4% each way | 50.454% in, 50.514% out | `+test=workload` |
 | SDH lane throughput | >= 58.4% each way | 58.466% in, 58.466% out | `+test=workload` |
-| mutants caught | 26 of 30 (and 14 of 20 in control logic) | partition 27 of 30 (control 16 of 20; 26 of 30 in the other draw of the same files); top 28 of 30 (control 19 of 20) | signoff mutants |
-| power at the workload | reported | partition 47.18 mW; top 214.8 mW with the partitions | signoff power |
-| placed instances | about 17,000 a partition, 13,000 top | 24,008 a partition (FILTER_ENGINES 1), 22,735 top, 118,767 in all | the ECO databases |
+| mutants caught | 26 of 30 (and 14 of 20 in control logic) | partition 27 of 30 (control 16 of 20); top 27 of 30 (control 19 of 20) | signoff mutants |
+| power at the workload | reported | partition 47.33 mW; top 214.65 mW with the partitions | signoff power |
+| placed instances | about 17,000 a partition, 13,000 top | 24,406 a partition (FILTER_ENGINES 1), 23,472 top, 121,096 in all | the ECO databases |
 
 ## Status
 
@@ -78,27 +86,29 @@ passes), the constraints of both levels in all four modes, synthesis with
 FILTER_ENGINES set from the count, the frozen outlines, grids, scan
 insertion, the top's clock trunk and reset trees, routing, the ECO stages
 and GDS of both levels, signoff at both levels, the hand-off views
-(`make views`), the workload's IR and current-density results
-(`doc/results.rst`), the memory BIST on the final netlists
-(`runs/mbist_netlist.rst`), the integration notes (`doc/integration.rst`),
-and every project check on the final layouts. CI runs lock, design, bench,
-coverage and mutants at both levels, the partition to global placement with
-its flow checks, both early checks, the floorplan and reset-domain checks
-and the memory BIST runs on the RTL.
+(`make views`), the workload's IR and current-density results, the memory
+BIST on the final netlists (`runs/mbist_netlist.rst`), the integration
+notes (`doc/integration.rst`), the receive restart and MBIST request faults,
+the test-mode crossings and `aclk`'s hold uncertainty. CI runs lock,
+design, bench, coverage and mutants at both levels, the partition to global
+placement with its flow checks, both early checks, the floorplan,
+reset-domain and mode-constraint checks and the memory BIST runs on the
+RTL.
 
 Open weaknesses (`signoff/pending` lists the BIST items and the views'
 comparison):
 
 - The release run of release 1.2 (one uninterrupted clean-checkout
-  `make signoff` of the released commit) has not been made. Its changes
-  were run in the verification build named above, in which the top was
-  placed and routed on an earlier form of the partition's views.
+  `make signoff` of the released commit) has not been made. The sixth pass
+  ran the same stages by hand from an empty build folder.
 - `make check-flat-timing` fails on the views' comparison: the setup
-  through `u_part3/evt_map_channel[3]` at the slow corner is 10.1 to 10.2 ps
-  more optimistic on the views than in flat timing, against a tolerance of
-  10 ps. That clock-to-output arc drives a top net with a 1.63 ns
-  transition. Every other pin is within 6.9 ps. The flat timing figures
-  themselves pass.
+  through `u_part3/trib_in_data[6]` and `u_part0/bist_command[1]` at the
+  slow corner is 11.2 and 10.2 ps more optimistic on the views than in flat
+  timing, against a tolerance of 10 ps. Both pins see transitions of 1.24
+  to 1.26 ns, and the views' check tables have no point between 1.0 and
+  1.5 ns, where linear interpolation reads the arc up to 9.2 ps short.
+  Every other pin is within 8.7 ps. Denser tables change the top's inputs
+  and need a new top layout.
 - The MBIST bench run cannot plant a macro fault from the ports, so failing
   macros are simulated only in `make sim-mbist`, `make sim-mbist-netlist`
   and `make sim-mbist-sdf`. Icarus does not evaluate the cell models' timing
@@ -108,12 +118,28 @@ comparison):
   after an `rst_n` pulse in `test_mode`, where the counters keep no count.
   In `reset_core` the clear of `MAP_JUSTIFICATION[1]` cut by `rst_n` can
   land after the release and hide such an event on that counter once.
-- The partition's mutant bar is met at its minimum in one of the two draws
-  that signoff makes of these files (26 of 30; the other gives 27). The
-  survivors are 18 and 24, which no legal input reaches, the TUG-3 column
-  constant, which `make check-mutant-equiv` proves equivalent, and, in one
-  draw, 32 (`position_tug` unreset), whose difference reaches only
-  `evt_map_channel`, which no pin of the top shows after a test-mode pulse.
+- The restart test covers one rate change (DS3 to E3) for each of the three
+  placements. The one-cycle disable by two writes cannot be made at the
+  top, since the distributor sends an entry at most once a round, and a
+  byte granted just before the drop and leaving after it is not judged,
+  since the specification does not say whether it may leave. The drop's
+  cycle is placed from the distributor's round as seen in simulation.
+- `+test=registers` fails with `+seed=2` and `+seed=3`, before and after
+  these changes ("arbiter sent channel 3 in cycle 107098, rule gives
+  channel 6"); signoff runs the default seed. The cause is not known.
+- `+test=reset_all` sweeps `rst_n` across the MBIST handshake but accepts a
+  run or none at every offset, including those after the edge that leaves
+  Update-DR, where no run is the rule. A request that reaches the sequencer
+  within about three `clk` edges after `rst_n` ends is ignored, and the
+  specification does not say how soon after a reset a run may be
+  requested. The bench's `tck` is 100 ns only.
+- The mutant survivors are, at the partition, 18 and 24, which no legal
+  input reaches, and the TUG-3 column constant (29), which `make
+  check-mutant-equiv` proves equivalent; at the top, 1 (a disabled
+  channel's first vote count cleared to 4 in place of 0), 15 (bit 3 of the
+  second pending byte's age stuck at 1 as it ages) and 23
+  (`sdh_in_valid_q` without a reset). The top's draw changed with the
+  receive path's RTL, and these three have no better test yet.
 
 The specification's weaknesses found by reasoning are listed in
 `doc/design_review.rst` and `signoff/pending`.
@@ -145,7 +171,7 @@ PDK is read from `$PDK_ROOT/ihp-sg13g2`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, model tests, design, bench, coverage and mutants at both levels, the partition to global placement, both early checks, the floorplan and reset-domain checks and the memory BIST runs on the RTL (`.ci/run` calls it) |
+| `make ci` | the test command: lock, model tests, design, bench, coverage and mutants at both levels, the partition to global placement, both early checks, the floorplan, reset-domain and mode-constraint checks and the memory BIST runs on the RTL (`.ci/run` calls it) |
 | `make part-synth` ... `make part-final` | the partition flow by stage, each restarting from the saved database |
 | `make top-synth` ... `make top-final` | the same for the top |
 | `make part-eco`, `make part-eco-abstract`, `make top-eco` | the ECO stages on signoff's extraction of the routed databases, and the partition's views |
@@ -156,6 +182,7 @@ PDK is read from `$PDK_ROOT/ihp-sg13g2`.
 | `make sim-mbist-sdf` | the clean run and a stuck bit in `u_part1`'s map store on both levels' netlists with delays back-annotated from sign-off's parasitics at the slow and fast corners |
 | `make check-mutant-equiv`, `check-mutant-equiv-selftest` | module-level equivalence of the mutant survivors (sby), and its check on a caught mutant |
 | `make check-gp`, `make check-reset-domains` | the flow check at global placement, and the reset-domain check of the top's netlist |
+| `make check-mode-constraints` | reads from each mode's paths on the top's netlist that the `tck` handshake has a hold check in shift and capture and none in func and mbist, and that `aclk`'s paths carry 0.45 ns of hold uncertainty |
 | `make signoff` | rebuilds every level to GDS and runs `signoff`, `make views` and the project's own checks |
 
 `build/` is a link to a folder outside the checkout, made by hand; every
