@@ -1,5 +1,5 @@
 Sixth signoff pass: receive restart, BIST request, test-mode and aclk hold
-=========================================================================
+==========================================================================
 
 This pass mends two design faults and two constraints that were weaker than
 the specification, rebuilds both levels once for all four, and signs both
@@ -107,10 +107,11 @@ paths of each mode's constraints. On e9728c5 it fails::
     FAIL flow: 30 failed
 
 and on the new constraints every mode passes. The top's hold repair after
-the tree started from the request synchronizer, which the ``tck`` tree
-reaches about 2 ns ahead of ``clk``::
+the tree started from the request synchronizer, since the ``tck`` tree's
+latency is about 0.6 ns against a mean ``clk`` latency of 3.371 ns (slow
+corner, placement parasitics)::
 
-    0 |       0 |       0 |            0 |    +0.0% |  -2.055 | -115.896 | u_mbist_sequencer.u_request_sync.meta$_DFF_PN0_/D
+    0 |       0 |       0 |            0 |    +0.0% |  -2.088 | -113.317 | u_mbist_sequencer.u_request_sync.meta$_DFF_PN0_/D
     final |       0 |    1331 |            0 |    +0.4% |   0.050 |   0.000 | u_counters.g_port[7].g_counter[5].value[24]$_DFF_PN0_/SCD
 
 On the signed-off top the crossings read, from signoff's extraction:
