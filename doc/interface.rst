@@ -959,9 +959,9 @@ and Shift-DR only.
 
 Data registers shift LSB first. A run starts from the rising edge of
 ``tck`` that leaves Update-DR with a 1 in ``MBIST_CONTROL``, and the start
-request rises at that edge. It is carried into the ``clk`` domain by a handshake whose request is
-synchronized, and the status bits are synchronized into ``tck`` before they
-are captured. A core reset during the handshake drops the request,
+request rises at that edge. It is carried into the ``clk`` domain by a
+handshake whose request is synchronized, and the status bits are
+synchronized into ``tck`` before they are captured. A core reset during the handshake drops the request,
 and a request still high when ``rst_n`` ends is ignored until it has been
 seen low.
 
