@@ -1036,8 +1036,8 @@ element's order is therefore seen by that word's read. Each element takes
    * - 3132
      - done visible
 
-From Update-DR to done a run takes about two ``tck`` periods and 3,135
-``clk`` cycles (about 23.8 us). The march does not test coupling between
+From the rising edge of ``tck`` that leaves Update-DR to done a run takes
+about 3,135 ``clk`` cycles (about 23.6 us). The march does not test coupling between
 the bits of one word, and it does not test partial write masks.
 
 Each macro has a sticky fail flag (``bist_fail`` of its partition), and the
