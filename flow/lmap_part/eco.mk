@@ -42,9 +42,10 @@ part-eco: $(PART_ECO_RESULTS)/6_final.odb $(PART_ECO_RESULTS)/6_final.gds
 # the clock's too, and their input delays and pin loads, which it sets aside and
 # does not fully restore. It also sets the derating factors aside, so part_model.tcl measures the setup and hold arcs again
 # under them and check_arcs.py puts them into the view as tables over the input
-# transition.
+# transition. The arcs bend between 1.0 and 1.5 ns, where the top's partition
+# inputs see up to 1.26 ns, so the table has a point every 0.1 ns there.
 PART_VIEWS_PARASITICS ?= $(BUILD)/part-eco/after/parasitics
-PART_VIEWS_TRANSITIONS ?= 0 0.05 0.1 0.15 0.2 0.3 0.4 0.5 0.6 0.7 0.8 1.0 1.5
+PART_VIEWS_TRANSITIONS ?= 0 0.05 0.1 0.15 0.2 0.3 0.4 0.5 0.6 0.7 0.8 0.9 1.0 1.1 1.2 1.3 1.4 1.5
 
 # The clock's transition at the partition's clk pin: the value at which the
 # latency from the pin to u_bist_engine.command_q equals flat timing's through
