@@ -138,8 +138,8 @@ comparison):
   check-mutant-equiv` proves equivalent; at the top, 1 (a disabled
   channel's first vote count cleared to 4 in place of 0), 15 (bit 3 of the
   second pending byte's age stuck at 1 as it ages) and 23
-  (`sdh_in_valid_q` without a reset). The top's draw changed with the
-  receive path's RTL, and these three have no better test yet.
+  (`sdh_in_valid_q` without a reset). None of the three can change a pin
+  of the top (`runs/top_mutants.rst`), so the bench has no check for them.
 
 The specification's weaknesses found by reasoning are listed in
 `doc/design_review.rst` and `signoff/pending`.
