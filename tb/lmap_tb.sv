@@ -491,13 +491,46 @@ module lmap_tb;
   longint ready_rose = -1;
   logic   ready_seen = 1'b0;
 
+  // A CHANNEL_CONFIG write can drop the enable of its channel, and an E4 write to channel 3g that of
+  // 3g + 1 and 3g + 2, within 56 cycles of its response. A send in the 3 cycles before the drop does not
+  // reach the pins.
+  logic [11:0] write_address = '0;
+  logic [2:0]  write_field = '0;
+  logic        write_byte = 1'b0;
+
+  always @(posedge aclk) begin
+    if (axi_awvalid && axi_awready)
+      write_address <= axi_awaddr;
+    if (axi_wvalid && axi_wready) begin
+      write_field <= axi_wdata[2:0];
+      write_byte <= axi_wstrb[0];
+    end
+  end
+
+  function automatic void note_stop(input int index, input logic [2:0] field, input longint response);
+    int k;
+    int n;
+    k = index / 12;
+    n = index % 12;
+    for (int c = n; c <= ((n % 3 == 0 && field[2:1] == 2'd2) ? n + 2 : n); c++)
+      case (k)
+        0: g_part[0].u_trib.stop_window(c, response - 4, response + 60);
+        1: g_part[1].u_trib.stop_window(c, response - 4, response + 60);
+        2: g_part[2].u_trib.stop_window(c, response - 4, response + 60);
+        default: g_part[3].u_trib.stop_window(c, response - 4, response + 60);
+      endcase
+  endfunction
+
   // cycle count and watchdog
   always @(posedge clk) begin
     cycle++;
     if (axi_arvalid && axi_arready)
       read_taken = cycle;
-    if (axi_bvalid && !response_seen)
+    if (axi_bvalid && !response_seen) begin
       response_rose = cycle - 1;
+      if (write_address < 12'h0c0 && write_byte)
+        note_stop(int'(write_address[11:2]), write_field, response_rose);
+    end
     response_seen = axi_bvalid;
     if (axi_awready && !ready_seen)
       ready_rose = cycle - 1;

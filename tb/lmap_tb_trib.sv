@@ -65,7 +65,9 @@ module lmap_tb_trib (
   } send_t;
 
   send_t  sends [$];
-  int     rotation = -1;
+  logic [11:0] pointers = '1;
+  longint stop_from [12];
+  longint stop_to [12];
   longint orders_checked = 0;
   longint last_output = 0;
   longint last_judged = -1;
@@ -257,6 +259,8 @@ module lmap_tb_trib (
       gave_up[c] = 0;
       last_carry[c] = -1;
       worst_wait[c] = 0;
+      stop_from[c] = -1;
+      stop_to[c] = -1;
     end
   end
 
@@ -289,46 +293,68 @@ module lmap_tb_trib (
 
   function automatic void forget_sends();
     sends.delete();
-    rotation = -1;
+    pointers = '1;
+  endfunction
+
+  // cycles in which a send of the channel may be cut off by its enable drop
+  function automatic void stop_window(input int channel, input longint from, input longint to);
+    if (stop_to[channel] < from)
+      stop_from[channel] = from;
+    if (to > stop_to[channel])
+      stop_to[channel] = to;
+  endfunction
+
+  function automatic int first_at(input int pointer, input longint at);
+    for (int k = 0; k < 12; k++) begin
+      int c;
+      c = (pointer + k) % 12;
+      if (channel_rate[2*c +: 2] != 2'd2)
+        foreach (sends[i])
+          if (sends[i].channel == c && sends[i].eligible <= at && sends[i].sent >= at)
+            return c;
+    end
+    return -1;
   endfunction
 
   // The arbiter sends the lowest E4 channel with a byte pending, else the first other channel at or after
   // the rotation pointer, which then moves past it. A send is judged once every byte that was pending in
-  // its cycle has left. A cycle without an output while a byte was pending is a send that a channel's
-  // disable cut off before the pins, so the pointer is learnt again after it.
+  // its cycle has left, against each pointer that the sends seen so far leave possible. A disable can cut
+  // off a send before the pins. With another byte pending this shows as a cycle without an output, and the
+  // pointer is learnt again. With nothing else pending it leaves no trace at the ports, so an idle cycle
+  // inside a channel's stop window also allows the pointer just past that channel.
   function automatic void judge_send(input send_t chosen);
-    int expected;
+    logic [11:0] allowed;
     int e4;
-    int other;
-    if (last_judged < chosen.sent - 1)
+    if (last_judged < chosen.sent - 1) begin
       foreach (sends[i])
         if (sends[i].eligible < chosen.sent)
-          rotation = -1;
-    last_judged = chosen.sent;
-    e4 = -1;
-    other = -1;
-    for (int k = 0; k < 12; k++) begin
-      int c;
-      c = (rotation < 0) ? k : (rotation + k) % 12;
-      foreach (sends[i])
-        if (sends[i].channel == c && sends[i].eligible <= chosen.sent && sends[i].sent >= chosen.sent) begin
-          if (channel_rate[2*c +: 2] == 2'd2) begin
-            if (e4 < 0 || c < e4)
-              e4 = c;
-          end else if (other < 0) begin
-            other = c;
-          end
-        end
+          pointers = '1;
+      for (int c = 0; c < 12; c++)
+        if (stop_from[c] <= chosen.sent - 1 && stop_to[c] > last_judged)
+          pointers[(c + 1) % 12] = 1'b1;
     end
-    expected = (e4 >= 0) ? e4 : other;
-    if (e4 >= 0 || rotation >= 0) begin
+    last_judged = chosen.sent;
+
+    e4 = -1;
+    foreach (sends[i])
+      if (channel_rate[2*sends[i].channel +: 2] == 2'd2 && sends[i].eligible <= chosen.sent
+          && sends[i].sent >= chosen.sent && (e4 < 0 || sends[i].channel < e4))
+        e4 = sends[i].channel;
+    allowed = '0;
+    if (e4 >= 0)
+      allowed[e4] = 1'b1;
+    else
+      for (int p = 0; p < 12; p++)
+        if (pointers[p] && first_at(p, chosen.sent) >= 0)
+          allowed[first_at(p, chosen.sent)] = 1'b1;
+    if (e4 >= 0 || pointers != '1) begin
       orders_checked++;
-      arbiter_order: assert (chosen.channel == expected)
-        else fail($sformatf("arbiter sent channel %0d in cycle %0d, rule gives channel %0d (pointer %0d)",
-                            chosen.channel, chosen.sent, expected, rotation));
+      arbiter_order: assert (allowed[chosen.channel])
+        else fail($sformatf("arbiter sent channel %0d in cycle %0d, rule gives channels %03h (pointers %03h)",
+                            chosen.channel, chosen.sent, allowed, pointers));
     end
     if (channel_rate[2*chosen.channel +: 2] != 2'd2)
-      rotation = (chosen.channel + 1) % 12;
+      pointers = 12'(1) << ((chosen.channel + 1) % 12);
   endfunction
 
   function automatic void take_output(input int channel, input logic [7:0] data, input int wait_cycles);
