@@ -561,7 +561,9 @@ after the rotation pointer is sent, the pointer being 0 after reset and
 moving to the channel after the one sent.
 
 A byte that the arbiter sends in cycle g is on the partition's ``trib_out``
-pins in cycle g + 4. With the wait counted from the cycle after the carry,
+pins in cycle g + 4, unless the channel's enable drops in those cycles. The
+byte is then dropped, and the rotation pointer has already moved past the
+channel. With the wait counted from the cycle after the carry,
 as in `Desynchronizer <desync.rst>`__, a byte reaches the partition's pins
 OUT_LATENCY + wait cycles after its carry, with OUT_LATENCY = 5, and the
 top's pins one cycle later.
