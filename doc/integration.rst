@@ -610,8 +610,8 @@ every input at a transition of zero, so its setup and hold arcs leave out
 the 5% of on-chip variation on the partition's own data paths and capture
 clock. The top derates the clock-to-output arcs itself, as cell delays, but
 not the check arcs. The session therefore measures every setup and hold arc
-again from an ideal ``clk`` edge, under the constraints' variation, at input
-transitions of 0, 0.05, 0.1, 0.2, 0.4, 0.8 and 1.5 ns. Each arc is the worst
+again from an ideal ``clk`` edge, under the constraints' variation, at the
+input transitions given below. Each arc is the worst
 over the input's paths of the data arrival less the capture clock's latency
 plus the check for setup, and the reverse for hold, as the model defines
 it. ``flow/views/check_arcs.py`` writes them into the view as tables over
@@ -629,8 +629,12 @@ these lie below the transitions that the top gives at the pin (0.051 and
 0.023 ns). Against an ideal edge they add about 22 ps of latency inside the
 partition at the slow corner, which the clock-to-output arcs and the hold
 arcs carry. A top that drives the pin otherwise must allow for the
-difference. The input transitions of the tables are 0, 0.05, 0.1, 0.15,
-0.2, 0.3, 0.4, 0.5, 0.6, 0.7, 0.8, 1.0 and 1.5 ns.
+difference.
+
+The input transitions of the tables are 0, 0.05, 0.1, 0.15 and 0.2 ns, then
+every 0.1 ns up to 1.5 ns. The arcs bend between 1.0 and 1.5 ns, and the
+top's partition inputs see up to 1.26 ns, so with no point between 1.0 and
+1.5 ns linear interpolation read an arc up to 9.2 ps short.
 
 In release 1.1 the views had neither correction and were written from the
 flow's typical extraction at every corner. At ``rst_n`` the three together
@@ -667,10 +671,9 @@ which reads 4 to 6 ps worse in flat timing than alone (the top's side of a
 pin moves the partition's flops' clock arrivals by that much), 2 ps for the
 linear interpolation of the check tables between their transitions up to
 1.0 ns, and 2 ps for the four-digit path reports from which the two
-adjustments are taken. The tables have no point between 1.0 and 1.5 ns,
-where the arc bends, and interpolation there reads a setup arc up to 9 ps
-short (9.2 ps at 1.264 ns on ``trib_in_data[6]`` at the slow corner), so a
-pin driven that slowly can exceed the tolerance.
+adjustments are taken. The interpolation error between the points from 1.0
+to 1.5 ns, where the arc bends, was not measured on its own. The pins that
+the top drives there (1.24 to 1.26 ns) are within 6.1 ps of flat timing.
 
 Partition pin budgets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -982,14 +985,6 @@ The open items of ``signoff/pending``, each with its figure:
 - ``bench-mbist-faults``, macro faults covered only by the memory BIST
   simulations, not by the bench
 - ``sim-mbist-sdf``, no timing check evaluated in the back-annotated BIST runs
-- ``check-flat-timing``, the partition's views against flat timing: on
-  the layout of the sixth signoff pass (run record "Sixth signoff pass"),
-  the setup through ``u_part3/trib_in_data[6]`` and
-  ``u_part0/bist_command[1]`` at the slow corner is 11.2 and 10.2 ps more
-  optimistic than flat timing in the four modes, against the tolerance of
-  10 ps. Both pins see transitions of 1.24 to 1.26 ns, where the check
-  tables interpolate between 1.0 and 1.5 ns. Every other pin is within
-  8.7 ps.
 
 The event outputs' rule after a reset is checked through the justification
 counters, so no pin shows a spurious event of kind 0, one on channels 12 to

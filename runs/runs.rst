@@ -456,6 +456,36 @@ utilization. A dash marks a figure the stage does not give.
      - 0 (KLayout)
      - 23,472
      - -
+   * - on the partition views with 18-point check tables, global route
+     - e1f7d70
+     - 5_1_grt
+     - +0.07 (worst slack)
+     - 0
+     - +0.050
+     - 0
+     - -
+     - -
+     - -
+   * - the same, routed
+     - e1f7d70
+     - 6_final
+     - -0.08 (worst slack)
+     - -0.13
+     - -
+     - 0
+     - 0
+     - -
+     - -
+   * - two-round ECO, signoff
+     - a939b7b
+     - signoff
+     - +0.240
+     - 0
+     - +0.050
+     - -
+     - 0 (KLayout)
+     - 23,526
+     - -
 
 Records of the runs that decided something:
 
@@ -477,3 +507,5 @@ Records of the runs that decided something:
 - ``signoff_fifth_pass.rst``: the clean-checkout ``make signoff`` of 483a40c, the reset-pulse bench that meets the partition's mutant bar, and both levels' ``SIGNOFF PASS`` (release 1.1).
 - ``partition_views.rst``: the partition's timing views written with on-chip variation, the reset budget without delay cells, the verification build of both levels and the views against flat timing pin by pin.
 - ``signoff_sixth_pass.rst``: the receive restart and MBIST request faults, the test-mode crossings and ``aclk``'s hold uncertainty, the partition ECO's slew edit, and both levels rebuilt and signed off.
+- ``top_mutants.rst``: why the top's mutant survivors 1, 15 and 23 change no pin of the top.
+- ``signoff_seventh_pass.rst``: the partition views' denser check tables, the top rebuilt on them and signed off, the arbiter order check's cut-off send, and the clean-checkout ``make signoff`` of e1f7d70.

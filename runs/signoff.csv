@@ -21,16 +21,16 @@ lmap_top,bench_sdh_in_pct,58.466
 lmap_top,bench_sdh_out_pct,58.466
 lmap_top,bench_trib_in_pct,50.454
 lmap_top,bench_trib_out_pct,50.514
-lmap_top,cell_area_um2,547348
+lmap_top,cell_area_um2,549248
 lmap_top,core_area_um2,6.09617e+06
 lmap_top,die_area_um2,6.12858e+06
-lmap_top,excepted_endpoints,17908
+lmap_top,excepted_endpoints,17868
 lmap_top,exceptions,12
-lmap_top,hold_slack_ns,0.051107
+lmap_top,hold_slack_ns,0.05028
 lmap_top,max_delays_ns,47.518
 lmap_top,period_ns,7.518
-lmap_top,power_mw,214.654
-lmap_top,setup_slack_ns,0.106515
+lmap_top,power_mw,214.779
+lmap_top,setup_slack_ns,0.240035
 lmap_top,synth_cells,16042
-lmap_top,timed_endpoints,56462
-lmap_top,wire_length_um,1.99341e+06
+lmap_top,timed_endpoints,56442
+lmap_top,wire_length_um,2.00304e+06
