@@ -2297,8 +2297,12 @@ module lmap_tb;
   endtask
 
   // start a run over the TAP and let a reset hit a chosen clk cycle after Update-DR
-  task automatic start_with_reset(input int which, input int offset);
+  typedef enum int {outcome_none, outcome_run, outcome_either} outcome_t;
+
+  task automatic start_with_reset(input int which, input int offset, output outcome_t rule);
     logic [63:0] captured;
+    realtime leave_time, rise_time;
+    longint leave_cycle, rise_cycle;
     u_tap.instruction(4'h8);
     fork
       u_tap.data(64'd1, 1, captured);
@@ -2306,16 +2310,41 @@ module lmap_tb;
         @(posedge tck iff u_tap.entering_update_dr);
         #(offset * period_ns);
         if (which == 0)
-          core_reset(6.0, 1'b0);
+          fork
+            core_reset(6.0, 1'b0);
+            begin
+              @(posedge rst_n);
+              rise_time = $realtime;
+              rise_cycle = cycle;
+            end
+          join
         else
           tap_reset(101.0);
       end
+      if (which == 0) begin
+        @(posedge tck iff u_tap.leaving_update_dr);
+        leave_time = $realtime;
+        leave_cycle = cycle;
+      end
     join
     u_tap.step(1'b0, 1'b0);
+
+    // A request raised before rst_n ends is dropped or still up when the core leaves reset, so no run.
+    // The core leaves reset at the fourth or fifth clk edge after rst_n rises, and a request raised
+    // between the rise and that edge may or may not be seen.
+    if (which != 0)
+      rule = outcome_either;
+    else if (leave_time <= rise_time)
+      rule = outcome_none;
+    else if (leave_cycle - rise_cycle >= 5)
+      rule = outcome_run;
+    else
+      rule = outcome_either;
   endtask
 
   // a run either completes and passes or never starts; the counters can be read while it would run
-  task automatic bist_outcome(input string what, output bit ran, input bit counters = 1'b0);
+  task automatic bist_outcome(input string what, output bit ran, input bit counters = 1'b0,
+                              input outcome_t rule = outcome_either);
     logic [31:0] data;
     longint from;
     from = cycle;
@@ -2328,6 +2357,10 @@ module lmap_tb;
       fail($sformatf("%s: MBIST_STATUS %08h", what, data));
     if (!data[0] && data !== 32'd0)
       fail($sformatf("%s: MBIST_STATUS %08h without done", what, data));
+    if (rule == outcome_none && ran)
+      fail($sformatf("%s: a run completed, but the request was raised before rst_n ended", what));
+    if (rule == outcome_run && !ran)
+      fail($sformatf("%s: no run, but the request was raised at least five clk edges after rst_n ended", what));
   endtask
 
   task automatic tap_status(output logic [9:0] value);
@@ -2589,6 +2622,7 @@ module lmap_tb;
     logic [9:0] value;
     bit ran;
     string runs;
+    outcome_t rule;
     for (int c = 0; c < registers; c++)
       config_word[c] = 3'b001;
     set_ppm(20);
@@ -2625,7 +2659,7 @@ module lmap_tb;
       config_word[c] = '0;
     configure();
     for (int offset = 0; offset < 36; offset++) begin
-      start_with_reset(1, offset);
+      start_with_reset(1, offset, rule);
       bist_outcome($sformatf("trst_n %0d cycles after Update-DR", offset), ran);
       runs = {runs, ran ? "r" : "."};
       u_tap.logic_reset();
@@ -2641,6 +2675,8 @@ module lmap_tb;
     logic [9:0] value;
     bit ran;
     string runs;
+    string rules;
+    outcome_t rule;
     check_counters(0, " after power-on");
 
     // a random start state
@@ -2697,11 +2733,13 @@ module lmap_tb;
 
     // rst_n in each cycle of the start handshake
     for (int offset = 0; offset < 36; offset++) begin
-      start_with_reset(0, offset);
-      bist_outcome($sformatf("rst_n %0d cycles after Update-DR", offset), ran, 1'b1);
+      start_with_reset(0, offset, rule);
+      bist_outcome($sformatf("rst_n %0d cycles after Update-DR", offset), ran, 1'b1, rule);
       runs = {runs, ran ? "r" : "."};
+      rules = {rules, rule == outcome_run ? "r" : rule == outcome_none ? "." : "?"};
     end
     $display("bench: runs after rst_n 0 to 35 cycles from the Update-DR edge: %s", runs);
+    $display("bench: rule for those offsets (? either):                    %s", rules);
 
     // the three together in each cycle of a setting's way to clk
     for (int offset = 0; offset < 8; offset++) begin
