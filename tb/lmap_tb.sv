@@ -521,6 +521,21 @@ module lmap_tb;
       endcase
   endfunction
 
+  // After aresetn the distributor's rewrite with the defaults drops the enable of every running channel, so a
+  // send can be cut off until the rewrite has ended.
+  longint axi_reset_from = 0;
+
+  always @(negedge aresetn)
+    axi_reset_from = cycle;
+
+  always @(posedge aresetn)
+    for (int c = 0; c < 12; c++) begin
+      g_part[0].u_trib.stop_window(c, axi_reset_from - 4, cycle + 160);
+      g_part[1].u_trib.stop_window(c, axi_reset_from - 4, cycle + 160);
+      g_part[2].u_trib.stop_window(c, axi_reset_from - 4, cycle + 160);
+      g_part[3].u_trib.stop_window(c, axi_reset_from - 4, cycle + 160);
+    end
+
   // cycle count and watchdog
   always @(posedge clk) begin
     cycle++;
@@ -551,6 +566,9 @@ module lmap_tb;
     $display("bench: %0d arbiter choices checked against the rotation rule",
              g_part[0].u_trib.orders_checked + g_part[1].u_trib.orders_checked + g_part[2].u_trib.orders_checked
              + g_part[3].u_trib.orders_checked);
+    $display("bench: %0d cycles of a pending byte checked for a send",
+             g_part[0].u_trib.idles_checked + g_part[1].u_trib.idles_checked + g_part[2].u_trib.idles_checked
+             + g_part[3].u_trib.idles_checked);
     $display("bench: %s seed %0d, %0d cycles, %0d decisions and %0d container bits checked, %0d errors",
              test_name, seed, cycle, decisions_checked(), bits_checked(), total);
     if (total == 0)

@@ -72,6 +72,12 @@ module lmap_tb_trib (
   longint last_output = 0;
   longint last_judged = -1;
 
+  // send cycles with a byte at the pins, seen without a break since watched_from
+  bit     busy [64];
+  longint watched_from = 0;
+  longint last_idle = -1;
+  longint idles_checked = 0;
+
   // bytes carried since the channel's restart, and the latched errors that follow from them
   int     carried [12];
   longint recent_eligible [12][16];
@@ -304,6 +310,27 @@ module lmap_tb_trib (
       stop_to[channel] = to;
   endfunction
 
+  function automatic bit stopped(input longint at);
+    for (int c = 0; c < 12; c++)
+      if (stop_from[c] <= at && stop_to[c] >= at)
+        return 1;
+    return 0;
+  endfunction
+
+  // The arbiter sends a byte in every cycle in which one is pending. Only a send cut off by an enable drop
+  // leaves such a cycle idle at the pins.
+  function automatic void judge_idle(input send_t chosen);
+    for (longint t = (chosen.eligible > watched_from ? chosen.eligible : watched_from); t < chosen.sent; t++) begin
+      idles_checked++;
+      if (!busy[t % 64] && !stopped(t) && t > last_idle) begin
+        last_idle = t;
+        arbiter_idle: assert (0)
+          else fail($sformatf("arbiter idle in cycle %0d with channel %0d pending since cycle %0d",
+                              t, chosen.channel, chosen.eligible));
+      end
+    end
+  endfunction
+
   function automatic int first_at(input int pointer, input longint at);
     for (int k = 0; k < 12; k++) begin
       int c;
@@ -334,6 +361,7 @@ module lmap_tb_trib (
           pointers[(c + 1) % 12] = 1'b1;
     end
     last_judged = chosen.sent;
+    judge_idle(chosen);
 
     e4 = -1;
     foreach (sends[i])
@@ -492,6 +520,9 @@ module lmap_tb_trib (
     end
 
     // received bytes
+    busy[(cycle + 58) % 64] = trib_out_valid === 1'b1 && checking;
+    if (!checking)
+      watched_from = cycle - 5;
     if (trib_out_valid === 1'b1 && checking)
       take_output(int'(trib_out_channel), trib_out_data, int'(trib_out_wait));
     if (!checking)
