@@ -49,6 +49,7 @@ module lmap_tb_trib (
   longint compared [12];
   bit     gave_up [12];
   longint last_carry [12];
+  longint last_send [12];
   int     worst_wait [12];
   int     interval_low [12];
   int     interval_high [12];
@@ -264,6 +265,7 @@ module lmap_tb_trib (
       compared[c] = 0;
       gave_up[c] = 0;
       last_carry[c] = -1;
+      last_send[c] = -1;
       worst_wait[c] = 0;
       stop_from[c] = -1;
       stop_to[c] = -1;
@@ -400,6 +402,14 @@ module lmap_tb_trib (
       fail($sformatf("channel %0d waited %0d cycles, limit %0d", channel, wait_cycles, wait_limit[rate]));
     if (wait_cycles > worst_wait[channel])
       worst_wait[channel] = wait_cycles;
+
+    // No channel has two bytes pending in legal operation, so a byte can be eligible only from the cycle
+    // in which the channel's previous byte was sent.
+    single_pending: assert (wait_cycles >= 15 || last_send[channel] < 0
+                            || cycle - 6 - wait_cycles >= last_send[channel])
+      else fail($sformatf("channel %0d byte sent in cycle %0d with wait %0d, eligible before its previous byte left in cycle %0d",
+                          channel, cycle - 6, wait_cycles, last_send[channel]));
+    last_send[channel] = cycle - 6;
 
     // the byte was sent by the arbiter five cycles before the top's pins and waited from its eligible cycle
     if (cycle - last_output > 64)
