@@ -672,8 +672,9 @@ pin moves the partition's flops' clock arrivals by that much), 2 ps for the
 linear interpolation of the check tables between their transitions up to
 1.0 ns, and 2 ps for the four-digit path reports from which the two
 adjustments are taken. The interpolation error between the points from 1.0
-to 1.5 ns, where the arc bends, was not measured on its own. The pins that
-the top drives there (1.24 to 1.26 ns) are within 6.1 ps of flat timing.
+to 1.5 ns, where the arc bends, was not measured on its own. On the top of
+the seventh signoff pass no pin is more than 5.4 ps (slow) or 6.2 ps (fast)
+optimistic (run record "Seventh signoff pass").
 
 Partition pin budgets
 ~~~~~~~~~~~~~~~~~~~~~

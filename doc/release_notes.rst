@@ -1,15 +1,17 @@
 Release notes
 =============
 
-Release 1.2 (in preparation)
-----------------------------
+Release 1.2
+-----------
 
-Release 1.2 is not yet released. The layouts on main come from the sixth
-signoff pass (run record "Sixth signoff pass"), which rebuilt both levels
-from an empty build folder, stage by stage in the order of ``make signoff``,
-and ended ``SIGNOFF PASS`` at both levels at commit f799370. The release run,
-one uninterrupted clean-checkout ``make signoff`` of the released commit,
-has not been made.
+Release 1.2 is commit e1f7d70, signed off at both levels. Its release run,
+one uninterrupted clean-checkout ``make signoff`` in a fresh clone, exited 0
+after 190 minutes with ``SIGNOFF PASS`` at the partition and at the top and
+every project check passing (run record "Seventh signoff pass"). The
+partition's layout is that of the sixth signoff pass, and the top was built
+on the partition's new views. Both levels also pass ``signoff run
+--release``. Main after e1f7d70 changes only the bench and the documents
+(below).
 
 What changes since release 1.1:
 
@@ -35,8 +37,9 @@ What changes since release 1.1:
   corner in place of edits at named store pins.
 * The partition's timing views are written one corner a session from
   signoff's extraction of that corner. Their setup and hold arcs are
-  measured again under the constraints' 5% on-chip variation, at 13 input
-  transitions and with ``clk`` at the top trunk's drive, and written as
+  measured again under the constraints' 5% on-chip variation, at 18 input
+  transitions (a point every 0.1 ns from 0.2 to 1.5 ns) and with ``clk`` at
+  the top trunk's drive, and written as
   tables over the input transition (``doc/integration.rst``, section
   "Partition timing views"). ``write_timing_model`` sets the derating aside,
   which in release 1.1 put ``rst_n``'s recovery about 0.43 ns nearer than
@@ -60,10 +63,10 @@ What changes since release 1.1:
 
    * - side, corner
      - release 1.1
-     - sixth signoff pass
+     - seventh signoff pass
    * - setup, slow
      - 0.697
-     - 0.011
+     - 0.005
    * - setup, fast
      - 0.292
      - 0.006
@@ -74,13 +77,27 @@ What changes since release 1.1:
      - 0.095
      - 0.001
 
-Open: the views' comparison fails on 8 rows, the setup through
-``u_part3/trib_in_data[6]`` and ``u_part0/bist_command[1]`` at the slow
-corner (11.2 and 10.2 ps against 10 ps), where the check tables interpolate
-between 1.0 and 1.5 ns; the event outputs' rule is not checked for a
-spurious event of kind 0, one on channels 12 to 15, or one after a
-test-mode ``rst_n`` pulse; the MBIST bench run cannot plant a macro fault,
-and Icarus evaluates no timing check in the back-annotated BIST runs.
+Still open: the event outputs' rule is not checked for a spurious event of
+kind 0, one on channels 12 to 15, or one after a test-mode ``rst_n`` pulse.
+The MBIST bench run cannot plant a macro fault, and Icarus evaluates no
+timing check in the back-annotated BIST runs.
+
+On main after release 1.2 (bench and documents only, so the layouts stay
+those of release 1.2):
+
+* The bench's arbiter order check allows for a byte that its channel's
+  disable cuts off after the grant while no other byte is pending. It
+  failed ``+test=registers`` at ``+seed=2`` and ``+seed=3``. The interface
+  document says that such a byte is dropped.
+* The bench flags an idle arbiter cycle while a byte is pending, outside
+  the windows in which a configuration write or ``aresetn`` may cut a send
+  off, and a byte whose wait makes it eligible before its channel's previous
+  send. ``+test=reset_all`` requires no MBIST run where the edge that leaves
+  Update-DR comes before ``rst_n`` rises, and a run where it comes five or
+  more ``clk`` edges after.
+
+Both levels' bench, coverage, mutants and gate-level runs pass at 4b5a880
+with these checks, with the figures of release 1.2.
 
 Release 1.1 stays buildable from commit 52dd3cf with ``make signoff`` from a
 clean checkout.

@@ -10,24 +10,28 @@ hardened partitions (`lmap_part`, one per STM-4 slot, each with two
 AXI4-Lite register file with 96 justification counters, the configuration
 distributor, an IEEE 1149.1 TAP and the memory BIST sequencer).
 
-![Routed top, sixth signoff pass](runs/pictures/lmap_top_route_sixth_small.png)
+![Routed top, seventh signoff pass](runs/pictures/lmap_top_route_seventh_small.png)
 
-Main is signed off at both levels: `SIGNOFF PASS` for the partition and
-for the top at commit f799370, on layouts rebuilt from an empty build
-folder by the sixth signoff pass (`runs/signoff_sixth_pass.rst`). The
-stages ran by hand in the order of `make signoff`, the partition from
-941f8f6 and its ECO again from 582e66e, the top from 582e66e; no input of a
-flow stage changed after 582e66e. Every project check passed on that
-build except the views' comparison with flat timing, in which 8 rows exceed
-its tolerance of 10 ps by up to 1.2 ps; flat timing itself passes.
+Main is signed off at both levels (`runs/signoff_seventh_pass.rst`). The top
+was rebuilt from e1f7d70 on the partition's new views and ends `SIGNOFF PASS`
+at a939b7b. The partition's layout is that of the sixth pass (built from
+941f8f6, ECO from 582e66e), which ended `SIGNOFF PASS` at f799370. Both
+levels' bench, coverage, mutants and gate-level runs were made again at
+4b5a880 with the bench's last checks. Every project check passes on
+this build, the views' comparison with flat timing included, and so does
+`make sim-mbist-sdf`.
 
-Main holds release 1.2's changes, which are not yet released
-(`doc/release_notes.rst`). The release run, one uninterrupted
-clean-checkout `make signoff` of the released commit, has not been made.
-Release 1.1 (`runs/signoff_fifth_pass.rst`) is the last release and stays
-buildable from 52dd3cf.
+Release 1.2 is commit e1f7d70 (`doc/release_notes.rst`). Its release run,
+one uninterrupted `make signoff` in a fresh clone with `build/` linked to an
+empty folder, exited 0 after 190 minutes with `SIGNOFF PASS` at both levels
+and every project check passing. Its final databases of both levels have
+the same sha1 as those of the build above, and every figure that
+`--record` wrote is the same. Both levels also pass `signoff run --release`
+on that build. The commits after e1f7d70 change only the bench, the
+documents and the run records. Release 1.1 (`runs/signoff_fifth_pass.rst`)
+stays buildable from 52dd3cf.
 
-Since release 1.1, main mends two faults and two constraints:
+Release 1.2 mends two faults and two constraints of release 1.1:
 
 - A rate change of a running channel drops its enable for one `clk` cycle,
   and every receive stage now drops a byte, event or carry of the channel
@@ -36,47 +40,56 @@ Since release 1.1, main mends two faults and two constraints:
 - The MBIST start request rises at the rising edge of `tck` that leaves
   Update-DR, so a core reset just after it no longer starts a run.
 - In shift and capture the `tck` handshake and status are timed as paths of
-  one clock with hold; the asynchronous exceptions and waivers apply to
+  one clock with hold. The asynchronous exceptions and waivers apply to
   func and mbist.
 - `aclk` and the paths between `clk` and `aclk` take 0.45 ns of hold
   uncertainty.
 
-It also carries release 1.2's earlier changes: the partition's timing views
-with on-chip variation at 13 input transitions, `rst_n`'s removal budget of
-0 at the partition pins, the counters read after each core reset, and the
-views compared with flat timing pin by pin (`runs/partition_views.rst`).
-The partition ECO's store pin edits for the earlier layout are kept in
-`eco/lmap_part_store_pins.tcl`, outside the build; they run at e9728c5.
+It also brings the partition's timing views with on-chip variation,
+`rst_n`'s removal budget of 0 at the partition pins, the counters read
+after each core reset, and the views compared with flat timing pin by pin
+(`runs/partition_views.rst`). The views' check tables have 18 input
+transitions, a point every 0.1 ns from 0.2 to 1.5 ns, where the arcs bend.
+
+After the release, the bench's arbiter order check allows
+for a byte cut off by its channel's disable with nothing else pending, which
+made `+test=registers` fail at `+seed=2` and `+seed=3`, and the bench
+flags idle arbiter cycles, early waits and an MBIST run that a core reset
+should have cancelled. The partition ECO's store pin edits for the earlier
+layout are kept in `eco/lmap_part_store_pins.tcl`, outside the build. They
+run at e9728c5.
 
 ## Targets and results
 
-All figures are from the sixth signoff pass (`runs/signoff_sixth_pass.rst`):
-the layouts built from 941f8f6 (partition) and 582e66e (partition ECO and
-top), signed off at f799370, and the project checks on that build.
+All figures are from the seventh signoff pass (`runs/signoff_seventh_pass.rst`):
+the partition built from 941f8f6 (ECO from 582e66e) and signed off at
+f799370, the top built from e1f7d70 and signed off at a939b7b, the bench,
+coverage, mutants and gate-level runs of both levels at 4b5a880, and the
+project checks on that build.
 
 | target (specification) | required | measured | run |
 |---|---|---|---|
-| core clock at slow (1.08 V, 125 C), setup | slack >= 0 at 7.518 ns | partition +0.153 ns; top +0.107 ns; flat +0.104 ns | signoff of each level; `make check-flat-timing` |
-| hold at every corner | slack >= 0 | partition +0.029 ns; top +0.051 ns; flat +0.029 ns (fast) | as above |
+| core clock at slow (1.08 V, 125 C), setup | slack >= 0 at 7.518 ns | partition +0.153 ns; top +0.240 ns; flat +0.240 ns | signoff of each level; `make check-flat-timing` |
+| hold at every corner | slack >= 0 | partition +0.029 ns; top +0.050 ns; flat +0.029 ns (fast) | as above |
 | recovery and removal | slack >= 0 | met at both levels and flat | signoff slack; `make check-flat-timing` |
-| AXI 66.5 MHz, TCK 10 MHz, scan shift 25 MHz | slack >= 0 | met in every mode at both levels and flat; the `tck` handshake in shift and capture holds by +0.517 ns at fast | signoff slack; `make check-flat-timing` |
+| AXI 66.5 MHz, TCK 10 MHz, scan shift 25 MHz | slack >= 0 | met in every mode at both levels and flat; the `tck` handshake in shift and capture holds by +0.510 ns at fast | signoff slack; `make check-flat-timing` |
 | clock uncertainty | clk 225 ps setup and 50 ps hold; aclk 450 ps | as required; aclk's 450 ps for setup and hold within `aclk` and between `clk` and `aclk` | signoff sdc; `make check-mode-constraints` |
 | port budgets: SDH 3.0 ns, tributary 4.1 ns, AXI4-Lite 7.5 ns | in every functional mode | signoff's sdc, constrained and exceptions pass at both levels | signoff |
-| clock insertion delay, skew | <= 4.6 ns, <= 0.8 ns across levels | insertion 3.498 ns, skew 0.543 ns at slow | `make check-clock` |
-| port registers' clock skew, clock slew | <= 0.5 ns; <= 150 ps at typical | top 0.250 ns, 99.8 ps; partition 0.113 ns, 26.1 ps | signoff clocks |
+| clock insertion delay, skew | <= 4.6 ns, <= 0.8 ns across levels | insertion 3.528 ns, skew 0.569 ns at slow | `make check-clock` |
+| port registers' clock skew, clock slew | <= 0.5 ns; <= 150 ps at typical | top 0.232 ns, 78.2 ps; partition 0.113 ns, 26.1 ps | signoff clocks |
 | outline | partition <= 1,230,000 um2, top <= 6,250,000 um2 | 1,206,286 um2 (1,450.56 x 831.60 um, frozen); 6,128,579 um2 (2,991.36 x 2,048.76 um, frozen) | signoff goals |
 | partition utilization | 52% | 53.1% | partition signoff |
 | channels between partitions | <= 30 um | 29.76 um | `make check-channels` |
 | static IR drop | partition 0.5%, top 1.1% at the workload | partition 0.048% (0.58 mV); top 0.44% (5.25 mV), with the ten taps as sources | signoff ir at each level |
-| straps and vias | < 70% of DC limits at 1.25 x | top 0.534, partition 0.331 of the bound | `make check-current-density` |
-| both levels' drop and straps at the bench's workload | 24 mV together at 1.25 x; < 70% of DC limits | VSS 8.168 mV, VDD 7.647 mV together; worst shape 0.599 of the bound | `make ir-workload` |
+| straps and vias | < 70% of DC limits at 1.25 x | top 0.622, partition 0.331 of the bound | `make check-current-density` |
+| both levels' drop and straps at the bench's workload | 24 mV together at 1.25 x; < 70% of DC limits | VSS 8.054 mV, VDD 7.639 mV together; worst shape 0.687 of the bound | `make ir-workload` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | passes (3,713 shapes) | `make check-tm2-spacing` on the top's GDS |
 | DRC, LVS, antennas | clean | clean at both levels | signoff |
 | tributary throughput | >= 50.4% each way | 50.454% in, 50.514% out | `+test=workload` |
 | SDH lane throughput | >= 58.4% each way | 58.466% in, 58.466% out | `+test=workload` |
 | mutants caught | 26 of 30 (and 14 of 20 in control logic) | partition 27 of 30 (control 16 of 20); top 27 of 30 (control 19 of 20) | signoff mutants |
-| power at the workload | reported | partition 47.33 mW; top 214.65 mW with the partitions | signoff power |
-| placed instances | about 17,000 a partition, 13,000 top | 24,406 a partition (FILTER_ENGINES 1), 23,472 top, 121,096 in all | the ECO databases |
+| power at the workload | reported | partition 47.33 mW; top 214.78 mW with the partitions | signoff power |
+| placed instances | about 17,000 a partition, 13,000 top | 24,406 a partition (FILTER_ENGINES 1), 23,526 top, 121,150 in all | the ECO databases |
 
 ## Status
 
@@ -89,26 +102,16 @@ and GDS of both levels, signoff at both levels, the hand-off views
 (`make views`), the workload's IR and current-density results, the memory
 BIST on the final netlists (`runs/mbist_netlist.rst`), the integration
 notes (`doc/integration.rst`), the receive restart and MBIST request faults,
-the test-mode crossings and `aclk`'s hold uncertainty. CI runs lock,
-design, bench, coverage and mutants at both levels, the partition to global
-placement with its flow checks, both early checks, the floorplan,
+the test-mode crossings, `aclk`'s hold uncertainty, the views against flat
+timing, and the arbiter order check, which with the bench's idle and wait
+checks passes all twelve runs at seeds 1 to 3. CI runs
+lock, design, bench, coverage and mutants at both levels, the partition to
+global placement with its flow checks, both early checks, the floorplan,
 reset-domain and mode-constraint checks and the memory BIST runs on the
 RTL.
 
-Open weaknesses (`signoff/pending` lists the BIST items and the views'
-comparison):
+Open weaknesses (`signoff/pending` lists the BIST items):
 
-- The release run of release 1.2 (one uninterrupted clean-checkout
-  `make signoff` of the released commit) has not been made. The sixth pass
-  ran the same stages by hand from an empty build folder.
-- `make check-flat-timing` fails on the views' comparison: the setup
-  through `u_part3/trib_in_data[6]` and `u_part0/bist_command[1]` at the
-  slow corner is 11.2 and 10.2 ps more optimistic on the views than in flat
-  timing, against a tolerance of 10 ps. Both pins see transitions of 1.24
-  to 1.26 ns, and the views' check tables have no point between 1.0 and
-  1.5 ns, where linear interpolation reads the arc up to 9.2 ps short.
-  Every other pin is within 8.7 ps. Denser tables change the top's inputs
-  and need a new top layout.
 - The MBIST bench run cannot plant a macro fault from the ports, so failing
   macros are simulated only in `make sim-mbist`, `make sim-mbist-netlist`
   and `make sim-mbist-sdf`. Icarus does not evaluate the cell models' timing
@@ -120,19 +123,39 @@ comparison):
   land after the release and hide such an event on that counter once.
 - The restart test covers one rate change (DS3 to E3) for each of the three
   placements. The one-cycle disable by two writes cannot be made at the
-  top, since the distributor sends an entry at most once a round, and a
-  byte granted just before the drop and leaving after it is not judged,
-  since the specification does not say whether it may leave. The drop's
-  cycle is placed from the distributor's round as seen in simulation.
-- `+test=registers` fails with `+seed=2` and `+seed=3`, before and after
-  these changes ("arbiter sent channel 3 in cycle 107098, rule gives
-  channel 6"); signoff runs the default seed. The cause is not known.
-- `+test=reset_all` sweeps `rst_n` across the MBIST handshake but accepts a
-  run or none at every offset, including those after the edge that leaves
-  Update-DR, where no run is the rule. A request that reaches the sequencer
-  within about three `clk` edges after `rst_n` ends is ignored, and the
-  specification does not say how soon after a reset a run may be
-  requested. The bench's `tck` is 100 ns only.
+  top, since the distributor sends an entry at most once a round. A byte
+  granted just before the drop is dropped (`doc/interface.rst`), and the
+  bench does not check that it is. The drop's cycle is placed from the
+  distributor's round as seen in simulation.
+- The arbiter order check excuses an idle cycle with a byte pending, and
+  allows the pointer past a channel, only within a stop window: 64 cycles
+  around each `CHANNEL_CONFIG` write, since the specification bounds the
+  change at 56 cycles only, and from 4 cycles before `aresetn` falls to 160
+  after it rises, since the distributor then rewrites every entry. A write
+  that changes nothing opens a window too. The order check was seen to fail
+  on a hand-made rotation fault, not on a fault of the E4 priority.
+- A byte's wait is checked only for consistency at the pins (the limits,
+  the order, the idle cycles and its channel's previous send), since the
+  NCO's carry is not at a port. `+test=workload` never gives a DS3 wait
+  above 1, so a fault in the ages of waiting bytes shows in `e4` and
+  `mixed` only.
+- The bench exits 0 on `BENCH FAIL` too, so a runner must read the `BENCH`
+  line, as signoff does.
+- `+test=reset_all` requires no run where the edge that leaves Update-DR
+  comes before `rst_n` rises, and a run where it comes five or more `clk`
+  edges after, and accepts either in between, where the specification does
+  not say how soon after a reset a run may be requested. The sequencer
+  ignores a request seen within about two edges after the core leaves
+  reset, so with a late synchronizer a request raised just after the fifth
+  edge would be ignored. This was found by reading the RTL and was not
+  simulated. `+test=reset_tap`'s `trst_n` sweep accepts either outcome. The
+  bench's `tck` is 100 ns only.
+- A full MBIST run added after the sweep of `+test=reset_all` made the
+  run's later traffic fail in lane 0 ("first container bits are not a
+  tributary byte sequence"). The specification leaves the data of a
+  channel enabled during a run undefined until it is disabled and enabled
+  again, and whether the added run did so was not traced. The run is not
+  in the bench.
 - The mutant survivors are, at the partition, 18 and 24, which no legal
   input reaches, and the TUG-3 column constant (29), which `make
   check-mutant-equiv` proves equivalent; at the top, 1 (a disabled
