@@ -41,6 +41,7 @@ step floorplan make check-floorplan
 step mbist make sim-mbist
 step reset-domains make check-reset-domains
 step mode-constraints make check-mode-constraints
+step antenna-selftest make check-antenna-strict-selftest
 
 echo
 for name in "${failures[@]}"; do

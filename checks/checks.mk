@@ -346,6 +346,7 @@ $(CHECKS_BUILD)/mbist/rtl_%.log: $(CHECKS_BUILD)/mbist/rtl.vvp
 	@$(call checks_run,$(CHECKS_VVP) $< $(CHECKS_MBIST_$*) +check=sim-mbist,$@.tmp,sim-mbist) && mv $@.tmp $@
 
 include checks/tm2.mk
+include checks/antenna.mk
 include checks/workload.mk
 
 # the including makefile keeps its own default goal
