@@ -68,7 +68,8 @@ $(PART_RESULTS)/3_place.odb: $(PART_RESULTS)/3_3_place_gp.odb
 $(PART_RESULTS)/4_cts.odb: $(PART_RESULTS)/3_place.odb flow/common/post_cts.tcl
 	$(PART_FLOW) do-cts
 
-$(PART_RESULTS)/5_route.odb: $(PART_RESULTS)/4_cts.odb flow/common/route_layers.tcl
+$(PART_RESULTS)/5_route.odb: $(PART_RESULTS)/4_cts.odb flow/common/route_layers.tcl flow/lmap_part/pre_grt.tcl \
+  flow/common/block_antennas.tcl
 	$(PART_FLOW) do-route
 
 $(PART_RESULTS)/6_final.odb: $(PART_RESULTS)/5_route.odb
@@ -173,7 +174,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/common/post_cts.tcl fl
 	$(TOP_FLOW) do-cts
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb flow/lmap_top/pre_grt.tcl flow/lmap_top/route_layers.tcl \
-  flow/lmap_top/partition_antennas.tcl
+  flow/common/block_antennas.tcl
 	$(TOP_FLOW) do-route
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
@@ -247,6 +248,7 @@ ci:
 # reads its run), the views, which take signoff's extraction, and the project's own
 # checks; each step runs even if one before failed
 OWN_CHECKS = check-mode-constraints check-channels check-clock check-flat-timing check-current-density check-tm2-spacing \
+  check-antenna-strict \
   sim-four-state sim-four-state-netlist sim-scan-shift sim-mbist sim-mbist-netlist check-mutant-equiv ir-workload
 SIGNOFF_JOBS ?= 8
 .PHONY: signoff

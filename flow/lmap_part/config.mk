@@ -81,5 +81,7 @@ export POST_CTS_TCL = $(LMAP_FLOW)/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 
 # routing
-export PRE_GLOBAL_ROUTE_TCL = $(LMAP_FLOW)/common/route_layers.tcl
+# diodes at the stores' pins, a halo and a row below the stores' edge
+export PRE_GLOBAL_ROUTE_TCL = $(LMAP_FLOW)/lmap_part/pre_grt.tcl
+export LMAP_ANTENNA_OFFSET = 19
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

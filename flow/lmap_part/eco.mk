@@ -19,7 +19,7 @@ $(PART_ECO_PARASITICS)/slow_1p08V_125C.spef: $(PART_RESULTS)/6_final.odb
 part-eco-parasitics: $(PART_ECO_PARASITICS)/slow_1p08V_125C.spef
 
 $(PART_ECO_RESULTS)/6_1_fill.odb: $(PART_ECO_SOURCE) flow/lmap_part/eco.tcl flow/lmap_part/eco_edits.tcl \
-  $(PART_ECO_PARASITICS)/slow_1p08V_125C.spef
+  flow/common/block_antennas.tcl $(PART_ECO_PARASITICS)/slow_1p08V_125C.spef
 	$(PART_ECO_FLOW) run RUN_SCRIPT=$(ROOT)/flow/lmap_part/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  CORNERS="slow typ fast" LMAP_ECO_SOURCE=$(abspath $(PART_ECO_SOURCE)) \
 	  LMAP_ECO_PARASITICS=$(abspath $(PART_ECO_PARASITICS))

@@ -32,9 +32,14 @@ log_cmd global_route -start_incremental
 source $::env(LMAP_FLOW)/lmap_part/eco_edits.tcl
 eco_report edited
 
-# Only the new and resized cells are legalised, and every net on them is
-# rerouted.
+# An edit can put a store's pin or a gate that a store drives on a new net, so
+# such pins get their diodes first. Only the new and resized cells are
+# legalised, and every net on them is rerouted.
+source $::env(LMAP_FLOW)/common/block_antennas.tcl
 proc eco_route {} {
+  set diodes [lmap_block_antennas eco_store_antenna $::env(LMAP_ANTENNA_OFFSET)]
+  utl::info FLW 862 "[llength $diodes] diodes added beside the stores' pins and the gates they drive"
+  lappend ::eco_cells {*}$diodes
   set block [ord::get_db_block]
   set changed [lmap name $::eco_cells { $block findInst $name }]
   set locked {}

@@ -87,4 +87,6 @@ export HOLD_SLACK_MARGIN = 0.05
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(LMAP_FLOW)/lmap_top/pre_grt.tcl
+# diodes at the partitions' pins, below the partitions' halo
+export LMAP_ANTENNA_OFFSET = 8
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

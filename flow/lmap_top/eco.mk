@@ -15,7 +15,7 @@ $(TOP_ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef: $(TOP_RESULTS)/6_final.od
 top-eco-parasitics: $(TOP_ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef
 
 $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef flow/lmap_top/eco.tcl \
-  flow/lmap_top/clock_repair.tcl flow/lmap_top/port_buffers.tcl
+  flow/lmap_top/clock_repair.tcl flow/lmap_top/port_buffers.tcl flow/common/block_antennas.tcl
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/clock_period.txt $(TOP_ECO_RESULTS)/
 	$(TOP_ECO_FLOW) run RUN_SCRIPT=$(ROOT)/flow/lmap_top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \

@@ -27,6 +27,7 @@ proc eco_report {stage corners} {
 
 source $::env(LMAP_FLOW)/lmap_top/clock_repair.tcl
 source $::env(LMAP_FLOW)/lmap_top/port_buffers.tcl
+source $::env(LMAP_FLOW)/common/block_antennas.tcl
 
 # One round: repair on the parasitics at hand, then legalize the new and
 # resized cells only and route every net on them again.
@@ -53,6 +54,10 @@ proc eco_round {round setup_margin} {
   log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_buffer_removal
   log_cmd repair_timing -hold -hold_margin 0.05 -setup_margin 0.05 -skip_buffer_removal
   eco_report "round $round repaired" $::env(CORNERS)
+  # a new gate that a partition drives, or a partition input on a new net,
+  # gets its diode
+  set diodes [lmap_block_antennas eco${round}_partition_antenna $::env(LMAP_ANTENNA_OFFSET)]
+  utl::info FLW 882 "round $round: [llength $diodes] diodes added beside the partitions' pins and the gates they drive"
 
   set changed {}
   foreach inst [$block getInsts] {

@@ -1,0 +1,8 @@
+# diodes at the stores' pins before the wires exist, then the routing layers
+source $::env(LMAP_FLOW)/common/block_antennas.tcl
+set ::lmap_diodes [lmap_block_antennas store_antenna $::env(LMAP_ANTENNA_OFFSET)]
+global_connect
+detailed_placement
+check_placement
+utl::info FLW 871 "[llength $::lmap_diodes] diodes beside the stores' inputs and the gates they drive"
+source $::env(LMAP_FLOW)/common/route_layers.tcl
