@@ -179,6 +179,9 @@ def locate_in_odb(args):
 
 
 def run(args):
+    # KLayout takes a relative report path from the layout's folder
+    args.work = os.path.abspath(args.work)
+    args.gds = os.path.abspath(args.gds)
     os.makedirs(args.work, exist_ok=True)
     deck = os.path.join(args.work, "strict.drc")
     report = os.path.join(args.work, "antenna.lyrdb")

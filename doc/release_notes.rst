@@ -13,6 +13,14 @@ on the partition's new views. Both levels also pass ``signoff run
 --release``. Main after e1f7d70 changes only the bench and the documents
 (below).
 
+Known fault: the partition's layout breaks the kit's antenna rule Ant.b on
+one net, ``u_demap_store.u_macro/B_ADDR[5]`` (net6586), whose gate inside
+the SRAM sees a cumulative metal ratio of 237.5 on Metal4 against 200
+before a diffusion joins it (``make check-antenna-strict`` on the
+partition built from bf69de9, run record "Eighth signoff pass"). signoff's
+antenna check and the kit's antenna.drc pass it. Main after bf69de9 gives
+every SRAM input and every gate that an SRAM drives a diode of its own.
+
 What changes since release 1.1:
 
 * A rate change of a running channel drops its enable for one ``clk``

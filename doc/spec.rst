@@ -834,6 +834,37 @@ and need none. The partition's 410 delay cells take about 6,700 um2, which is
 counted in the outline. Setup at the macro inputs is not affected, because
 the macro's setup requirement is negative.
 
+Antenna diodes at hardened blocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's rule Ant.b bounds the metal that a gate's net holds, summed up the
+layers, at 200 times the gate's area, and a diffusion (a driver's drain or a
+diode) protects the net only from the layer at which it joins. The SRAM's
+LEF and the partition's abstract hold none of the metal and gates inside
+the block, so the router's antenna check sees neither a gate behind a
+block's input nor the block's driver behind an output. Each level
+therefore gives every such pin and gate a diode of its own before global
+routing (``flow/common/block_antennas.tcl``):
+
+- one sg13g2_antennanp beside each input pin of a hardened block, a halo
+  and a row outside the block's edge nearest the pin: 19 um below the
+  stores' south edge in the partition (halo 15 um), 8 um below the
+  partitions at the top (halo 3.78 um);
+- one beside each gate that a block's output drives.
+
+Clock nets are left out, as the tree's buffers stand beside their loads.
+The router then reaches each diode on the lowest metals. Each ECO round
+gives every net at a block the diodes that it is short of, since an edit
+can put a block's pin or a gate that it drives on a new net; each diode
+already on the net stands for the pin or gate nearest it, however far the
+legaliser moved it. ``make check-antenna-strict`` reads the final GDS of
+both levels with the kit's antenna deck, each diffusion counted only from
+the metal that joins it (``checks/antenna_strict.py``). On the build of the
+eighth signoff pass the partition holds 736 such diodes from before
+routing and 46 from its ECO, and the top 460, besides the router's own
+repair diodes (19 and 72); no gate reaches a ratio of 200 at either level
+(run record "Eighth signoff pass").
+
 Power
 -----
 

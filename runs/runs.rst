@@ -172,6 +172,17 @@ utilization. A dash marks a figure the stage does not give.
      - 0 (KLayout)
      - 24,406
      - 53.1%
+   * - diodes at the stores' pins and the gates they drive, from synthesis,
+       ECO, signoff
+     - 6357713
+     - signoff
+     - +0.151
+     - 0
+     - +0.045 (fast)
+     - -
+     - 0 (KLayout)
+     - 25,221
+     - 53.4%
 
 .. list-table:: Top ``lmap_top``
    :header-rows: 1
@@ -486,6 +497,17 @@ utilization. A dash marks a figure the stage does not give.
      - 0 (KLayout)
      - 23,526
      - -
+   * - on the partition with diodes at its stores, from synthesis, two-round
+       ECO, signoff
+     - 6357713
+     - signoff
+     - +0.223
+     - 0
+     - +0.050
+     - -
+     - 0 (KLayout)
+     - 23,654
+     - -
 
 Records of the runs that decided something:
 
@@ -509,3 +531,4 @@ Records of the runs that decided something:
 - ``signoff_sixth_pass.rst``: the receive restart and MBIST request faults, the test-mode crossings and ``aclk``'s hold uncertainty, the partition ECO's slew edit, and both levels rebuilt and signed off.
 - ``top_mutants.rst``: why the top's mutant survivors 1, 15 and 23 change no pin of the top.
 - ``signoff_seventh_pass.rst``: the partition views' denser check tables, the top rebuilt on them and signed off, the arbiter order check's cut-off send, and the clean-checkout ``make signoff`` of e1f7d70.
+- ``signoff_eighth_pass.rst``: the antenna fault at an SRAM pin of release 1.2's partition, the diodes at every hardened block's pins, ``check-antenna-strict`` on both levels' GDS, and both levels rebuilt and signed off.

@@ -10,25 +10,37 @@ hardened partitions (`lmap_part`, one per STM-4 slot, each with two
 AXI4-Lite register file with 96 justification counters, the configuration
 distributor, an IEEE 1149.1 TAP and the memory BIST sequencer).
 
-![Routed top, seventh signoff pass](runs/pictures/lmap_top_route_seventh_small.png)
+![Routed top, eighth signoff pass](runs/pictures/lmap_top_route_eighth_small.png)
 
-Main is signed off at both levels (`runs/signoff_seventh_pass.rst`). The top
-was rebuilt from e1f7d70 on the partition's new views and ends `SIGNOFF PASS`
-at a939b7b. The partition's layout is that of the sixth pass (built from
-941f8f6, ECO from 582e66e), which ended `SIGNOFF PASS` at f799370. Both
-levels' bench, coverage, mutants and gate-level runs were made again at
-4b5a880 with the bench's last checks. Every project check passes on
-this build, the views' comparison with flat timing included, and so does
-`make sim-mbist-sdf`.
+Main is signed off at both levels (`runs/signoff_eighth_pass.rst`). Both
+levels were built from synthesis at 6357713, which gives every input of a
+hardened block (the SRAMs in the partition, the partitions at the top) and
+every gate that a block drives a diode of its own, and both end `SIGNOFF
+PASS` on that build. signoff's antenna check does not see the metal and
+gates inside the blocks, and like the kit's antenna.drc it counts a driver
+that only a higher metal joins, so `make check-antenna-strict` runs the
+kit's deck with each diffusion counted only from the metal that joins it
+on the final GDS of both levels: no gate reaches the ratio of 200 at either
+level. The partition of release 1.2 fails it on one net (below). The bench,
+coverage, mutants and gate-level runs of both levels are those of the
+signoff runs of this build. The project checks were run on this build
+(`make views` and every check of `make signoff`), and every one passes, the
+views' comparison with flat timing included. `make sim-mbist-sdf` passed its two runs at
+slow on this build; its runs at fast had not finished when this README was
+written.
 
 Release 1.2 is commit e1f7d70 (`doc/release_notes.rst`). Its release run,
 one uninterrupted `make signoff` in a fresh clone with `build/` linked to an
 empty folder, exited 0 after 190 minutes with `SIGNOFF PASS` at both levels
-and every project check passing. Its final databases of both levels have
-the same sha1 as those of the build above, and every figure that
-`--record` wrote is the same. Both levels also pass `signoff run --release`
-on that build. The commits after e1f7d70 change only the bench, the
-documents and the run records. Release 1.1 (`runs/signoff_fifth_pass.rst`)
+and every project check passing. Its final databases of both levels had
+the same sha1 as those of the seventh pass's build, and every figure that
+`--record` wrote was the same (`runs/signoff_seventh_pass.rst`). Both levels
+also passed `signoff run --release` on that build. Its partition breaks the
+kit's antenna rule Ant.b on one net: `u_demap_store.u_macro/B_ADDR[5]`
+(net6586), 237.5 on Metal4 against 200, found by `make
+check-antenna-strict` on the partition rebuilt from bf69de9, whose flow is
+release 1.2's. Main from 6357713 mends it; no release has been made of it.
+Release 1.1 (`runs/signoff_fifth_pass.rst`)
 stays buildable from 52dd3cf.
 
 Release 1.2 mends two faults and two constraints of release 1.1:
@@ -61,35 +73,34 @@ run at e9728c5.
 
 ## Targets and results
 
-All figures are from the seventh signoff pass (`runs/signoff_seventh_pass.rst`):
-the partition built from 941f8f6 (ECO from 582e66e) and signed off at
-f799370, the top built from e1f7d70 and signed off at a939b7b, the bench,
-coverage, mutants and gate-level runs of both levels at 4b5a880, and the
+All figures are from the eighth signoff pass (`runs/signoff_eighth_pass.rst`):
+both levels built from synthesis at 6357713 and signed off there with
+`--record` (bench, coverage, mutants and gate-level runs included), and the
 project checks on that build.
 
 | target (specification) | required | measured | run |
 |---|---|---|---|
-| core clock at slow (1.08 V, 125 C), setup | slack >= 0 at 7.518 ns | partition +0.153 ns; top +0.240 ns; flat +0.240 ns | signoff of each level; `make check-flat-timing` |
-| hold at every corner | slack >= 0 | partition +0.029 ns; top +0.050 ns; flat +0.029 ns (fast) | as above |
+| core clock at slow (1.08 V, 125 C), setup | slack >= 0 at 7.518 ns | partition +0.151 ns; top +0.223 ns; flat +0.223 ns | signoff of each level; `make check-flat-timing` |
+| hold at every corner | slack >= 0 | partition +0.045 ns; top +0.050 ns; flat +0.051 ns (fast) | as above |
 | recovery and removal | slack >= 0 | met at both levels and flat | signoff slack; `make check-flat-timing` |
-| AXI 66.5 MHz, TCK 10 MHz, scan shift 25 MHz | slack >= 0 | met in every mode at both levels and flat; the `tck` handshake in shift and capture holds by +0.510 ns at fast | signoff slack; `make check-flat-timing` |
+| AXI 66.5 MHz, TCK 10 MHz, scan shift 25 MHz | slack >= 0 | met in every mode at both levels and flat | signoff slack; `make check-flat-timing` |
 | clock uncertainty | clk 225 ps setup and 50 ps hold; aclk 450 ps | as required; aclk's 450 ps for setup and hold within `aclk` and between `clk` and `aclk` | signoff sdc; `make check-mode-constraints` |
 | port budgets: SDH 3.0 ns, tributary 4.1 ns, AXI4-Lite 7.5 ns | in every functional mode | signoff's sdc, constrained and exceptions pass at both levels | signoff |
-| clock insertion delay, skew | <= 4.6 ns, <= 0.8 ns across levels | insertion 3.528 ns, skew 0.569 ns at slow | `make check-clock` |
-| port registers' clock skew, clock slew | <= 0.5 ns; <= 150 ps at typical | top 0.232 ns, 78.2 ps; partition 0.113 ns, 26.1 ps | signoff clocks |
+| clock insertion delay, skew | <= 4.6 ns, <= 0.8 ns across levels | insertion 3.527 ns, skew 0.488 ns at slow | `make check-clock` |
+| port registers' clock skew, clock slew | <= 0.5 ns; <= 150 ps at typical | top 0.167 ns, 87.2 ps; partition 0.109 ns, 26.4 ps | signoff clocks |
 | outline | partition <= 1,230,000 um2, top <= 6,250,000 um2 | 1,206,286 um2 (1,450.56 x 831.60 um, frozen); 6,128,579 um2 (2,991.36 x 2,048.76 um, frozen) | signoff goals |
-| partition utilization | 52% | 53.1% | partition signoff |
+| partition utilization | 52% | 53.4% | partition signoff |
 | channels between partitions | <= 30 um | 29.76 um | `make check-channels` |
-| static IR drop | partition 0.5%, top 1.1% at the workload | partition 0.048% (0.58 mV); top 0.44% (5.25 mV), with the ten taps as sources | signoff ir at each level |
-| straps and vias | < 70% of DC limits at 1.25 x | top 0.622, partition 0.331 of the bound | `make check-current-density` |
-| both levels' drop and straps at the bench's workload | 24 mV together at 1.25 x; < 70% of DC limits | VSS 8.054 mV, VDD 7.639 mV together; worst shape 0.687 of the bound | `make ir-workload` |
+| static IR drop | partition 0.5%, top 1.1% at the workload | partition 0.048% (0.58 mV); top 0.45% (5.46 mV), with the ten taps as sources | signoff ir at each level |
+| straps and vias | < 70% of DC limits at 1.25 x | top 0.630, partition 0.333 of the bound | `make check-current-density` |
+| both levels' drop and straps at the bench's workload | 24 mV together at 1.25 x; < 70% of DC limits | VSS 8.330 mV, VDD 7.924 mV together; worst shape 0.634 of the bound | `make ir-workload` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | passes (3,713 shapes) | `make check-tm2-spacing` on the top's GDS |
-| DRC, LVS, antennas | clean | clean at both levels | signoff |
+| DRC, LVS, antennas | clean | clean at both levels; no gate reaches the antenna ratio of 200 in either GDS with each diffusion counted from the metal that joins it | signoff; `make check-antenna-strict` |
 | tributary throughput | >= 50.4% each way | 50.454% in, 50.514% out | `+test=workload` |
 | SDH lane throughput | >= 58.4% each way | 58.466% in, 58.466% out | `+test=workload` |
-| mutants caught | 26 of 30 (and 14 of 20 in control logic) | partition 27 of 30 (control 16 of 20); top 27 of 30 (control 19 of 20) | signoff mutants |
-| power at the workload | reported | partition 47.33 mW; top 214.78 mW with the partitions | signoff power |
-| placed instances | about 17,000 a partition, 13,000 top | 24,406 a partition (FILTER_ENGINES 1), 23,526 top, 121,150 in all | the ECO databases |
+| mutants caught | 26 of 30 (and 14 of 20 in control logic) | partition 26 of 30 (control 16 of 20); top 27 of 30 (control 19 of 20) | signoff mutants |
+| power at the workload | reported | partition 47.33 mW; top 215.44 mW with the partitions | signoff power |
+| placed instances | about 17,000 a partition, 13,000 top | 25,221 a partition (FILTER_ENGINES 1, 801 diodes), 23,654 top (532 diodes), 124,538 in all | the ECO databases |
 
 ## Status
 
@@ -103,14 +114,29 @@ and GDS of both levels, signoff at both levels, the hand-off views
 BIST on the final netlists (`runs/mbist_netlist.rst`), the integration
 notes (`doc/integration.rst`), the receive restart and MBIST request faults,
 the test-mode crossings, `aclk`'s hold uncertainty, the views against flat
-timing, and the arbiter order check, which with the bench's idle and wait
-checks passes all twelve runs at seeds 1 to 3. CI runs
+timing, the arbiter order check, which with the bench's idle and wait
+checks passes all twelve runs at seeds 1 to 3, and the antenna ratios in the
+GDS at the hardened blocks' pins. CI runs
 lock, design, bench, coverage and mutants at both levels, the partition to
 global placement with its flow checks, both early checks, the floorplan,
-reset-domain and mode-constraint checks and the memory BIST runs on the
-RTL.
+reset-domain and mode-constraint checks, the memory BIST runs on the
+RTL and the antenna check's self-test.
 
-Open weaknesses (`signoff/pending` lists the BIST items):
+Open (`signoff/pending` lists the BIST items and the antenna check):
+
+- signoff's antenna check cannot judge the antenna ratios at the hardened
+  blocks' pins: it reads the flow's database, which holds none of the metal
+  and gates inside the SRAMs and partitions, and like the kit's antenna.drc
+  it counts a driver that only a higher metal joins. It passed the faulty
+  partition of release 1.2. `make check-antenna-strict` stands in for it
+  (pending row `antenna-gds`, reason `tool:`): the kit's deck, copied at
+  run time with three edits so that each diffusion counts only from the
+  metal that joins it, run on both levels' final GDS. A ratio from 200 to
+  220 would stand and be listed; none is on this build. The check was seen
+  to fail on the partition rebuilt from bf69de9 and on a small drawn
+  layout (`make check-antenna-strict-selftest`). It takes 9 minutes on the
+  partition and 25 on the top, one thread each.
+- The diodes leave clock nets out; the check passes them on this build.
 
 - The MBIST bench run cannot plant a macro fault from the ports, so failing
   macros are simulated only in `make sim-mbist`, `make sim-mbist-netlist`
@@ -157,8 +183,11 @@ Open weaknesses (`signoff/pending` lists the BIST items):
   again, and whether the added run did so was not traced. The run is not
   in the bench.
 - The mutant survivors are, at the partition, 18 and 24, which no legal
-  input reaches, and the TUG-3 column constant (29), which `make
-  check-mutant-equiv` proves equivalent; at the top, 1 (a disabled
+  input reaches, and the TUG-3 column constant (28 in this draw) and
+  `position_tug` without a reset (32), which `make check-mutant-equiv`
+  proves equivalent; the partition's draw differs from the seventh pass's
+  with the same RTL and bench, for a reason not traced, and 26 of 30 meets
+  the bar of 26 exactly. At the top, 1 (a disabled
   channel's first vote count cleared to 4 in place of 0), 15 (bit 3 of the
   second pending byte's age stuck at 1 as it ages) and 23
   (`sdh_in_valid_q` without a reset). None of the three can change a pin
@@ -176,7 +205,7 @@ The specification's weaknesses found by reasoning are listed in
 | `model/` | the Python reference model and its tests; `model/make_cases.py` writes `tests/cases/` |
 | `constraints/` | SDC by level and mode (func, mbist, shift, capture) and the flow's SDC |
 | `flow/`, `scripts/` | OpenROAD-flow-scripts configuration and Tcl hooks, floorplan generation and the floorplan check |
-| `checks/` | the project's own sign-off scripts (flat timing, clock tree, current density, TopMetal2 spacing (TM2.bR), scan shift, four-state and BIST netlist simulations, mutant survivor equivalence) |
+| `checks/` | the project's own sign-off scripts (flat timing, clock tree, current density, TopMetal2 spacing (TM2.bR), antenna ratios in the GDS, scan shift, four-state and BIST netlist simulations, mutant survivor equivalence) |
 | `signoff/` | signoff configurations, the locked limits and the pending list |
 | `doc/` | specification (`spec.rst`), interface, framing, desynchronizer, design review, integration notes and the grid's results at the workload (`results.rst`) |
 | `runs/` | the run table, records of the runs that decided something, pictures |
@@ -194,7 +223,7 @@ PDK is read from `$PDK_ROOT/ihp-sg13g2`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, model tests, design, bench, coverage and mutants at both levels, the partition to global placement, both early checks, the floorplan, reset-domain and mode-constraint checks and the memory BIST runs on the RTL (`.ci/run` calls it) |
+| `make ci` | the test command: lock, model tests, design, bench, coverage and mutants at both levels, the partition to global placement, both early checks, the floorplan, reset-domain and mode-constraint checks, the memory BIST runs on the RTL and the antenna check's self-test (`.ci/run` calls it) |
 | `make part-synth` ... `make part-final` | the partition flow by stage, each restarting from the saved database |
 | `make top-synth` ... `make top-final` | the same for the top |
 | `make part-eco`, `make part-eco-abstract`, `make top-eco` | the ECO stages on signoff's extraction of the routed databases, and the partition's views |
@@ -203,6 +232,7 @@ PDK is read from `$PDK_ROOT/ihp-sg13g2`.
 | `make check-channels`, `check-clock`, `check-flat-timing`, `check-current-density`, `check-tm2-spacing`, `sim-four-state`, `sim-four-state-netlist`, `sim-scan-shift`, `sim-mbist-netlist` | the project's own sign-off checks on the final layouts; `check-flat-timing` also compares the partition's views with flat timing at every partition pin |
 | `make sim-mbist` | the memory BIST runs of `sim-mbist-netlist` (clean, a stuck bit in each macro and in all like macros, neighbouring-word coupling) on the RTL |
 | `make sim-mbist-sdf` | the clean run and a stuck bit in `u_part1`'s map store on both levels' netlists with delays back-annotated from sign-off's parasitics at the slow and fast corners |
+| `make check-antenna-strict`, `check-antenna-strict-selftest` | the kit's antenna deck with each diffusion counted only from the metal that joins it, on both levels' final GDS, naming the cell and net at each gate over the limit; its self-test on three drawn layouts and a missing GDS |
 | `make check-mutant-equiv`, `check-mutant-equiv-selftest` | module-level equivalence of the mutant survivors (sby), and its check on a caught mutant |
 | `make check-gp`, `make check-reset-domains` | the flow check at global placement, and the reset-domain check of the top's netlist |
 | `make check-mode-constraints` | reads from each mode's paths on the top's netlist that the `tck` handshake has a hold check in shift and capture and none in func and mbist, and that `aclk`'s paths carry 0.45 ns of hold uncertainty |
